@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below came with a failing case that
+they worked through the plan. The fixes are part of the implementation plan,
+and each finding names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Coder 4 has 30 of 32 bits of its word used. Its source word starts at cycle t and its 5-bit codeword exists at t+2. Coder 9 takes slot 18 at t+1, coder 4 opens slot 19 at t+2. The decoder reads coder 9's word for coder 4's codeword.
+     - A coder reserves a slot at the first bin of a source word when its free bits are fewer than its longest codeword, and the decoder asks for a word under the same test (plan, Slot reservation).
+     - Every bench run, whose streams match the model's, which decodes them; run ``test=interleave`` on a segment built to hit this order.
+   * - DR-2
+     - high
+     - Four descriptors, segment 1 ends with tlast on beat 300 and is dropped. Later segments use the wrong descriptors, only three finish, and the interrupt never comes.
+     - A dropped segment uses up its descriptor, counts as finished and leaves a header-only packet with CAUSE 2.
+     - Run ``test=drops`` (early and missing tlast).
+   * - DR-3
+     - high
+     - After three writes both toggles are 1. A core reset clears the copy and the third write repeats. A cfg reset clears the toggle while the core samples it and invents a write.
+     - Handshake flops take their reset synchronously, each receiving copy follows its toggle while either domain is in reset, and the response waits for the core's acknowledge.
+     - Runs ``test=core_reset`` and ``test=cfg_reset``, each after an odd and an even number of writes, with an access right after the reset.
+   * - DR-4
+     - high
+     - In shift the reset synchronizer flops carry scan data, and a 0 reaching the last stage resets the domain in mid-shift.
+     - With test_mode at 1 the synchronizer passes the reset port, which the tester holds inactive.
+     - Scan shift simulation through all eight chains, with zeros through the synchronizers.
+   * - DR-5
+     - medium
+     - A lane-level gate stops the bank while ingest fills it, and an idle lane's reorder buffer while words wait to leave. A coder padded without a bin keeps a stale word.
+     - A lane's gate is open while filled, coding, flushing or sending. A coder's gate opens on a bin, a pad or a flush. SRAMs run on the ungated clock with MEN as enable.
+     - Run ``test=workload`` and the backpressure run, on the RTL and on the netlists (gate-level simulation).
+   * - DR-6
+     - medium
+     - A core reset after a header and 20 payload words drops tvalid without tlast, and the receiver joins the next packet to it.
+     - A packet-open flag that core reset does not clear makes the merger send one abort word with tlast before any new header.
+     - Run ``test=core_reset`` (reset during a packet).
+   * - DR-7
+     - medium
+     - A fifth segment arrives with four descriptors loaded and is coded with a random descriptor. A table write meets a scheduler read with no defined winner.
+     - A start with COUNT 1 to 128 sets the run state (others get SLVERR). s_coef_tready is low outside it, table writes during it get SLVERR, table reads wait behind scheduler reads.
+     - Run ``test=runstate`` (fifth segment, COUNT 0 and 129, table accesses during the run).
+   * - DR-8
+     - medium
+     - Cells 0.66 mm2 and macros 1.035 mm2 give 52.95% of a 3.20 mm2 core. Scan replacement adds 0.094 mm2 after the outline is fixed, so the placed design reads 55.9%.
+     - Utilization is counted on the scan-replaced netlist at placement, and the outline is sized from it.
+     - The floorplan check in CI on the placed database.
+
+Figures that the review recomputed and found consistent:
+
+- One bank read a cycle, alternating the column and the stripe above, gives
+  1,024 cycles a plane with no gap at stripe, subband or plane boundaries.
+  12,288 + 512 cycles with a 1.5% margin is 12,992, within the 13,000 bound.
+- The bank read at the slow corner (6.50 ns x 1.05 + 0.35 ns setup + 0.25 ns
+  uncertainty) leaves about 0.8 ns for wire and clock skew, so the read
+  registers must sit at the pins and share the bank's clock branch.
+- The clock insertion from the southwest pin to the northeast corner is
+  estimated at 2.2 to 2.5 ns at the slow corner. Skew between gated and free
+  branches could not be settled by reading and needs a tree run.
+
+Review of the detailed specification
+------------------------------------
+
+The detailed specification fixed rules that the reviewed plan left open (pad
+limit, budget stop, status and region words, framing of dropped segments,
+the handshake under resets). It was reviewed in the same way, with only the
+requirements and the specification to hand, by working cases step by step
+and with a small encoder and decoder written for the review. The review
+found no fault in the coding rules themselves (reservation, pad, budget stop and
+flush decoded exactly over 300 random bin streams) and the faults below,
+all now fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - high
+     - A core reset while the last word of a packet waits for tready. The single abort word makes the packet exactly as long as its header says, and a payload word can be 0xFFFFFFFF.
+     - Abort words up to one more than the words owed, so a cut packet is always longer than its header says. The owed count survives a core reset like the packet-open flag.
+     - Run ``test=core_reset``.
+   * - SR-2
+     - medium
+     - The core carries out a table write and acknowledges it, then its reset starts. The cfg side sees the reset first and answers SLVERR for a write that was done. A toggle cleared by one reset alone looks like a new request or acknowledge.
+     - Toggles and held fields are cleared only by both resets together. The cfg side takes an arrived acknowledge before answering SLVERR. Each side sees the other's reset through a two-flop synchronizer.
+     - Runs ``test=core_reset`` and ``test=cfg_reset``.
+   * - SR-3
+     - medium
+     - n = 445, d = 192 holds the pair with the span at 192: only 61 complete words at the head, the merger waits for 64, and the lane never resumes if pads wait for the pair.
+     - Pads go on while the pair is held, so the span is at most 188 when the lane holds and at least 65 words can leave.
+     - Run ``test=backpressure``.
+   * - SR-4
+     - medium
+     - Four pads and four word completions in one cycle put eight words into a queue that was only checked for four.
+     - A pad takes a cycle of its own, the queue has eight entries and a pair needs four free entries.
+     - Runs ``test=backpressure`` and ``test=workload`` (throughput).
+   * - SR-5
+     - medium
+     - A complete word still in the write queue lies below the oldest incomplete slot, and a merger bounded by that slot reads its stale predecessor.
+     - A written flag per slot; the merger reads only written words.
+     - Run ``test=backpressure``.
+   * - SR-6
+     - medium
+     - COUNT = 2 and segment 0 has no tlast: discarding to the next tlast swallows segment 1, TAKEN stays 1 and the run never ends.
+     - A segment ends at its first tlast or its 512th beat, whichever comes first, so a lost tlast costs one segment.
+     - Run ``test=drops``.
+   * - SR-7
+     - low
+     - "The previous segment's last packet" could serialize all lanes.
+     - The lane waits only for its own previous segment.
+     - Run ``test=workload`` (throughput).
+   * - SR-8
+     - low
+     - A reset of both domains without the receiver clears the packet- open flag, and the cut packet joins the next one.
+     - Stated as an integration rule: the receiver is reset whenever both domains are.
+     - Integration notes.
+   * - SR-9
+     - low
+     - Outcomes left open: DONE set against its clear, the last descriptor read against a table write, unmapped addresses in core reset, CAUSE when no plane is coded.
+     - Set wins. RUN clears after the last descriptor read. SLVERR for every core-domain access in core reset. CAUSE 0 for a segment that codes no plane.
+     - Run ``test=runstate``.

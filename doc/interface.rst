@@ -1,0 +1,134 @@
+Cowbird-ENC interface
+=====================
+
+The block has two clock inputs, two resets, a coefficient stream in, a
+compressed stream out, an AXI4-Lite slave for configuration, an interrupt
+and the scan ports. This note gives what is seen at the ports and in the
+registers. The coding itself, the packet format and the run state are in the
+implementation plan, which this note follows.
+
+Ports
+-----
+
+================  =====  =====  =========  ===========================================
+port              dir    width  clock      function
+================  =====  =====  =========  ===========================================
+core_clk          in     1                 core clock, 120 MHz
+cfg_clk           in     1                 configuration clock, core_clk / 2, aligned
+core_rst_n        in     1      async      core domain reset, active low
+cfg_rst_n         in     1      async      configuration domain reset, active low
+s_coef_tdata      in     64     core_clk   one stripe column, row r in bits 16r+15:16r
+s_coef_tvalid     in     1      core_clk   coefficient beat valid
+s_coef_tlast      in     1      core_clk   last beat of a segment
+s_coef_tready     out    1      core_clk   coefficient beat accepted
+m_cmp_tdata       out    32     core_clk   compressed stream word
+m_cmp_tvalid      out    1      core_clk   word valid
+m_cmp_tlast       out    1      core_clk   last word of a packet
+m_cmp_tready      in     1      core_clk   word accepted
+s_axil_awaddr     in     12     cfg_clk    write address (byte address)
+s_axil_awvalid    in     1      cfg_clk
+s_axil_awready    out    1      cfg_clk
+s_axil_wdata      in     32     cfg_clk
+s_axil_wstrb      in     4      cfg_clk    byte strobes
+s_axil_wvalid     in     1      cfg_clk
+s_axil_wready     out    1      cfg_clk
+s_axil_bresp      out    2      cfg_clk    OKAY 0, SLVERR 2, DECERR 3
+s_axil_bvalid     out    1      cfg_clk
+s_axil_bready     in     1      cfg_clk
+s_axil_araddr     in     12     cfg_clk    read address (byte address)
+s_axil_arvalid    in     1      cfg_clk
+s_axil_arready    out    1      cfg_clk
+s_axil_rdata      out    32     cfg_clk
+s_axil_rresp      out    2      cfg_clk    OKAY 0, SLVERR 2, DECERR 3
+s_axil_rvalid     out    1      cfg_clk
+s_axil_rready     in     1      cfg_clk
+irq               out    1      cfg_clk    DONE and IRQ_ENABLE, registered
+test_mode         in     1      static     1 in scan test
+scan_en           in     1      shift clk  scan shift enable
+scan_in           in     8      shift clk  scan chain inputs
+scan_out          out    8      shift clk  scan chain outputs
+================  =====  =====  =========  ===========================================
+
+Both streams follow AXI4-Stream. A beat moves on a rising core_clk edge with
+tvalid and tready both high. Every output is driven from a register, and both
+ready signals pass through skid buffers, so no input reaches an output in the
+same cycle.
+
+Registers
+---------
+
+Addresses are byte addresses. Every register is 32 bits wide and accessed as
+a whole word (awaddr and araddr bits 1:0 are ignored). Unmapped addresses
+answer DECERR and change nothing. Writes to read-only registers answer OKAY
+and change nothing.
+
+=======  ==========  ======  ===================================================
+offset   name        access  fields
+=======  ==========  ======  ===================================================
+0x000    CONTROL     R/W     7:0 COUNT (write starts a run), 31 RUN (read only)
+0x004    STATUS      R       7:0 TAKEN, 15:8 FINISHED, 23:16 DROPPED, 31 RUN
+0x008    IRQ_STATUS  R/W1C   0 DONE
+0x00C    IRQ_ENABLE  R/W     0 ENABLE (in the cfg_clk domain)
+0x010    INFO        R       3:0 LANES
+0x400    TABLE       R/W     256 words, descriptor i at 0x400 + 8i and 0x404 + 8i
+=======  ==========  ======  ===================================================
+
+- CONTROL. A write with wstrb bit 0 set and COUNT from 1 to 128 starts a run
+  when the block is idle (RUN clear and FINISHED equal to the last COUNT, which
+  holds after reset). Any other COUNT, or a write while a run is active or
+  unfinished, answers SLVERR and changes nothing. A write with wstrb bit 0
+  clear answers OKAY and changes nothing. A read gives the last COUNT and RUN.
+- STATUS. TAKEN counts segments whose last beat was accepted, FINISHED
+  segments whose last packet has left, DROPPED dropped segments. A start
+  clears all three.
+- IRQ_STATUS. DONE is set when FINISHED reaches COUNT in a run. Writing a one
+  to bit 0 (with wstrb bit 0) clears it. A start clears it too.
+- IRQ_ENABLE. irq is DONE AND ENABLE, registered on cfg_clk. A cfg reset
+  clears ENABLE.
+- TABLE. Word *w* of the table at ``0x400 + 4w``. Writes honour the byte
+  strobes. A write while RUN is set answers SLVERR and changes nothing.
+
+Access rules
+------------
+
+Each AXI4-Lite access is accepted whole. A write needs its address and data
+together, and the slave takes both in the same cycle. At most one access is
+in progress. When a write and a read are both offered in the same cycle the
+write is taken first. An access other than IRQ_ENABLE is carried out in the
+core clock domain, so its response comes several cycles after it is taken.
+During a core reset the slave still takes accesses, because it is in the cfg
+domain, and answers SLVERR for all but IRQ_ENABLE. Only a cfg reset holds
+its ready signals low.
+
+Where requests meet on one resource the outcome is fixed as follows.
+
+==============================================  ==================================================
+case                                            outcome
+==============================================  ==================================================
+table write while RUN is set                    SLVERR, table unchanged
+table read while the scheduler reads            the AXI4-Lite read waits, then returns the word
+table read during a run                         allowed, returns the stored word
+CONTROL start while a run is active             SLVERR, nothing changes
+two reservations of slots in one cycle          slots numbered in bin order (see the plan)
+any access except IRQ_ENABLE in core reset      SLVERR, nothing changes (unmapped ones too)
+access waiting for the core when it resets      SLVERR and not carried out, or its own response
+                                                if the core had already acknowledged it
+access in progress when cfg resets              no response, the core finishes it if it took it
+first access after a core reset ends            carried out normally
+first access after a cfg reset ends             carried out normally
+coefficient beat in the first cycle after a     refused (tready low) until RUN is set again,
+core reset ends                                 because a core reset clears the run state
+compressed word in the first cycle after a      abort words if a packet was cut (plan, Packets),
+core reset ends                                 otherwise nothing until new segments are coded
+DONE set and written one to clear in one cycle  DONE stays set
+table write after the last segment of a run     allowed once RUN is clear, which is after the
+is taken                                        scheduler has read the last descriptor
+==============================================  ==================================================
+
+Compressed stream
+-----------------
+
+Packets, their header, status and region words, and the abort word are
+defined in the implementation plan (Packets). Packets of one segment leave
+in order. Packets of different segments interleave in an order that depends
+on timing, so a receiver sorts them by the SEGMENT field.

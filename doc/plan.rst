@@ -1,0 +1,517 @@
+Cowbird-ENC implementation plan
+===============================
+
+Cowbird-ENC is the image encoder of the lander camera processor. It takes
+wavelet coefficients from the wavelet block, codes them bit plane by bit
+plane, and sends the compressed stream to the DMA. The image is cut into
+segments of 2,048 coefficients, and every segment is coded on its own, so a
+lost downlink packet costs one segment and never the rest of the image. The
+block is built flat as one level, ``cowbird_enc``, in IHP SG13G2 at 120 MHz,
+with nine SRAM macros and about 31,500 instances.
+
+The coder is a context-modelling bit-plane coder in the family of the
+JPEG 2000 block coder (*Area Efficient, High-speed VLSI Design for Ebcot Block
+Coder in JPEG 2000*, Section II). We code one pass per plane in stripe-causal
+mode (*A multi-level parallel high speed architecture for EBCOT tier-1*,
+Section 2.2), and replace the arithmetic coder by 16 variable-to-variable bin
+coders whose words are interleaved into one stream in decoder order. Two
+bits are coded per cycle in each of four lanes.
+
+Data flow
+---------
+
+- ``coef_ingest`` takes one stripe column (four 16-bit coefficients) per beat
+  from the coefficient stream and writes the segment into the coefficient
+  bank of a free lane.
+- The ``scheduler`` hands descriptor *i* from the descriptor table to the
+  *i*-th segment since the last start.
+- Each ``lane`` scans the bit planes of its segment from the top plane down
+  to the descriptor's last plane, forms a context for every bit, steps the
+  context's probability state, and hands the bit to one of 16 bin coders.
+  Its interleaver places the coders' 32-bit words in the lane's reorder
+  buffer in the order the decoder will ask for them.
+- The ``out_merger`` cuts each segment's words into packets with headers and
+  sends them on the compressed stream, taking lanes in turn at packet
+  boundaries.
+- ``cfg_regs`` is the AXI4-Lite slave on cfg_clk. It holds the interrupt
+  enable and passes every other access to the core clock domain.
+
+Units
+-----
+
+=================  =======  ==========================================================
+module             copies   function
+=================  =======  ==========================================================
+``coef_ingest``    1        stream slave, lane choice, bank writes, top plane, drops
+``lane``           LANES    control of one segment from bank to reorder buffer
+``lane_scan``      lane     plane, subband, stripe and column counters, read addresses
+``lane_window``    lane     stripe columns and the row above, per-plane bit flags
+``lane_context``   lane     neighbour significance, contexts and bin values of a pair
+``context_loop``   lane     context states, two chained updates, coder select
+``interleaver``    lane     slot reservation, pad, budget stop, flush, write queue
+``bin_coder``      16/lane  run-length code of one probability interval, word packing
+``scheduler``      1        descriptor table, run state, counters, interrupt
+``cfg_regs``       1        AXI4-Lite slave on cfg_clk, toggle handshake to core_clk
+``out_merger``     1        packets, headers, compressed stream master
+``sram_bank``      lane     wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``sram_reorder``   lane     wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist
+``sram_table``     1        wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+``clock_gate``     many     wrapper of sg13g2_slgcp_1
+``reset_sync``     2        reset synchronizer with scan bypass
+=================  =======  ==========================================================
+
+LANES is 4. The specification accepts three lanes, with throughput in
+proportion, if the first synthesis runs large. The count at first synthesis
+and the choice are recorded in the run records.
+
+Segment layout
+--------------
+
+A segment is a 32-row by 64-column region after three levels of wavelet
+decomposition. Its ten subbands are held in priority order, each as whole
+stripes of four rows. Stripe column *c* of stripe *s* of a subband is one
+64-bit bank word at address ``base + s * width + c``. The coefficient of row
+*r* (0 to 3) lies in word bits ``16r + 15`` down to ``16r``: bit 15 of the
+coefficient is the sign (1 is negative) and bits 14 to 0 are the magnitude.
+
+=====  ========  ===========  =======  =====  ====
+index  subband   orientation  stripes  width  base
+=====  ========  ===========  =======  =====  ====
+0      LL3       LL           1        8      0
+1      HL3       HL           1        8      8
+2      LH3       LH           1        8      16
+3      HH3       HH           1        8      24
+4      HL2       HL           2        16     32
+5      LH2       LH           2        16     64
+6      HH2       HH           2        16     96
+7      HL1       HL           4        32     128
+8      LH1       LH           4        32     256
+9      HH1       HH           4        32     384
+=====  ========  ===========  =======  =====  ====
+
+The wavelet block sends the 512 words in address order, and ingest writes
+beat *k* to address *k*.
+
+Bit-plane scan
+--------------
+
+The top plane of a segment is the index of the highest one in the OR of all
+2,048 magnitudes (0 to 14), or 15 when every magnitude is zero. Coding starts
+at the top plane and ends after the descriptor's last plane. A segment whose
+top plane is 15, or lies below the last plane, codes no plane at all.
+
+Within a plane the lane visits the subbands in index order, the stripes of a
+subband from top to bottom, and the columns of a stripe from left to right.
+Each stripe column is coded as two bit pairs, rows 0 and 1 and then rows 2
+and 3, one pair per cycle. A plane is therefore exactly 1,024 pairs, and the
+scan has no gap at stripe, subband or plane boundaries. The pairs of a plane
+are numbered 0 to 1,023 in scan order.
+
+Significance
+------------
+
+A coefficient *x* coded at plane *p* is *significant before p* when its
+magnitude has a one above bit *p*, that is ``mag >> (p + 1) != 0``.
+
+Neighbours are the eight coefficients around *x* in the same subband.
+Neighbours outside the subband, and those in the stripe below (row 0 of the
+next stripe, seen from row 3), count as insignificant. This is the
+stripe-causal rule, so a lane never reads ahead by a stripe. A neighbour *n*
+is significant at plane *p* when
+
+- ``mag(n) >> (p + 1) != 0``, or
+- *n* comes earlier in scan order than *x* and bit *p* of ``mag(n)`` is one.
+
+Earlier in scan order means: in the stripe above, in the column to the left
+in the same stripe, or above *x* in the same column. The column to the right
+and the rows below *x* in its column come later. Significance is thus a
+function of the magnitudes alone, which the lane already holds, and no state
+memory is needed.
+
+For each coefficient we count *H* (significant left and right neighbours,
+0 to 2), *V* (above and below, 0 to 2) and *D* (the four diagonals, 0 to 4).
+
+Contexts
+--------
+
+Every bit of plane *p* gives one magnitude bin, and a coefficient that turns
+significant gives a sign bin after it. There are 17 contexts.
+
+A coefficient that is significant before *p* gives a refinement bin, whose
+value is bit *p* of its magnitude:
+
+=======  =====================================================================
+context  condition
+=======  =====================================================================
+14       first refinement (``mag >> (p + 1) == 1``), no significant neighbour
+15       first refinement, at least one significant neighbour
+16       any later refinement
+=======  =====================================================================
+
+Any other coefficient gives a significance bin, whose value is bit *p* of
+its magnitude, in context 0 to 8. For LL and LH subbands the table below
+applies as written. For HL subbands *H* and *V* are exchanged first.
+
+=======  ===========================
+context  LL, LH (HL with H and V swapped)
+=======  ===========================
+8        H = 2
+7        H = 1, V >= 1
+6        H = 1, V = 0, D >= 1
+5        H = 1, V = 0, D = 0
+4        H = 0, V = 2
+3        H = 0, V = 1
+2        H = 0, V = 0, D >= 2
+1        H = 0, V = 0, D = 1
+0        H = 0, V = 0, D = 0
+=======  ===========================
+
+=======  ===========================
+context  HH
+=======  ===========================
+8        D >= 3
+7        D = 2, H + V >= 1
+6        D = 2, H + V = 0
+5        D = 1, H + V >= 2
+4        D = 1, H + V = 1
+3        D = 1, H + V = 0
+2        D = 0, H + V >= 2
+1        D = 0, H + V = 1
+0        D = 0, H + V = 0
+=======  ===========================
+
+When a significance bin is one, a sign bin follows in context 9 to 13. Each
+significant horizontal neighbour adds +1 if it is positive and -1 if it is
+negative, and the sum is clipped to -1..1 to give *h*. Vertical neighbours
+give *v* in the same way (the below neighbour of row 3 is insignificant).
+The bin value is the coefficient's sign bit XOR the flip bit.
+
+=====  =====  =======  ====
+h      v      context  flip
+=====  =====  =======  ====
+1      1      13       0
+1      0      12       0
+1      -1     11       0
+0      1      10       0
+0      0      9        0
+0      -1     10       1
+-1     1      11       1
+-1     0      12       1
+-1     -1     13       1
+=====  =====  =======  ====
+
+The bins of a pair go to the coders in this order, which is also the order
+of decoding: magnitude bin of the upper row, its sign bin if any, magnitude
+bin of the lower row, its sign bin if any. A pair has two to four bins.
+
+Probability states
+------------------
+
+Each context holds a state *s* (0 to 31) and a most probable symbol MPS. All
+17 contexts start every segment at *s* = 0 and MPS = 0. A bin is given to bin
+coder ``k = s >> 1`` as an LPS flag (1 when the bin value differs from MPS),
+with the state before the bin's own update. The update is:
+
+- bin equal to MPS: ``s = min(s + 1, 31)``
+- bin differing from MPS and *s* = 0: MPS is inverted, *s* stays 0
+- bin differing from MPS and *s* > 0: ``s = s >> 1``
+
+With this update a source whose LPS probability is *q* settles near
+``s = 2(1 - q) / q``, so the state index works as a logarithmic estimate.
+The two magnitude bins of a pair may use one context, and so may its two
+sign bins. The second bin then sees the state that the first one left. The
+magnitude contexts (0 to 8 and 14 to 16) and the sign contexts (9 to 13) are
+kept in separate tables, so each table is stepped at most twice per cycle.
+
+Bin coders
+----------
+
+Coder *k* uses a run-length code with parameter ``m`` from the table below,
+and run limit ``L = 2^m``. Its source words are a run of *L* MPS flags, or a
+run of *i* MPS flags (0 <= *i* < *L*) ended by an LPS flag.
+
+===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+k    0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+m    0    1    1    2    2    2    2    3    3    3    3    3    4    4    4    5
+===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+============================  =============================================
+source word                   codeword
+============================  =============================================
+*L* MPS flags                 ``1``
+*i* MPS flags, then LPS       ``0`` followed by *i* in *m* bits, MSB first
+============================  =============================================
+
+The longest codeword of coder *k* is ``1 + m`` bits. For *m* = 0 each flag is
+its own source word and the codeword is the inverted flag. The coder keeps a
+run counter (MPS flags of the open source word). A bin that arrives with the
+counter at zero is the *first bin* of a source word. The codeword is known
+only at the last bin of the source word.
+
+Each coder writes its codewords, in order and MSB first, into 32-bit words:
+the first bit of a word is bit 31.
+
+Slot reservation
+----------------
+
+A decoder reads the stream word by word. It must find coder *k*'s next word
+in the stream before it needs its first bit, which is at the first bin of a
+source word, while the encoder has the codeword only at its last bin. The
+encoder therefore assigns words to stream positions (slots) when they are
+opened, not when they are full:
+
+- At the first bin of a source word, coder *k* reserves a new slot if its
+  *free bits* (bits of its reserved words not yet written) are fewer than
+  ``1 + m``, its longest codeword.
+- Slots are numbered 0, 1, 2 ... in order of reservation, in bin order
+  within a pair. The number of slots reserved so far in the segment is *n*.
+- Slot *j* is word *j* of the segment's payload, whatever order the words
+  fill in.
+
+The decoder asks for a new word under the same test at the same bin, so its
+*j*-th request is the encoder's *j*-th reservation. After a reservation a
+coder has at least 32 free bits, so a coder holds at most two words (its
+current word and a next one) and reserves at most once per cycle.
+
+Pad rule
+--------
+
+A coder that is seldom used can hold the oldest open word while every other
+coder fills slots behind it. The *span* is ``n`` minus the slot number of
+the oldest word not yet complete (0 when every reserved word is complete).
+Before every pair, while the span exceeds 188, the oldest incomplete word is
+padded, one word per cycle. Pads are applied while the pair waits, also when
+the pair is held for any other reason:
+
+1. Its coder, if its run counter is not zero (*i* MPS flags pending), writes
+   the codeword for *i* MPS flags followed by an LPS, and clears the counter.
+2. If the word is still not complete, its remaining bits are set to zero and
+   it is complete. The coder's next word, if it holds one, becomes current.
+
+The decoder applies the same rule at the same place. In step 1 it drops the
+LPS flag that it decoded but that was never coded, and in step 2 it skips the
+rest of the word. A pair reserves at most four slots, so the span never
+exceeds 192. The limit of 188 also keeps at least 64 complete words at the
+head of the reorder buffer whenever it is too full to take another pair
+(see the reorder buffer section), so the merger can always send a packet.
+
+Budget stop and flush
+---------------------
+
+The descriptor gives a byte budget *B*. Before every pair (and before the
+pad rule), if ``n + 4 > floor(B / 4)`` the lane stops coding, because that
+pair might reserve four more slots. Otherwise it codes every pair down to the
+last plane.
+
+When coding ends, by stop or at the end of the last plane, every coder with
+a non-zero run counter writes its padding codeword as in step 1 of the pad
+rule, and every reserved word is completed with zeros. The segment's payload
+is then exactly *n* words (``T = n``), never more than ``floor(B / 4)``.
+
+The last packet reports where coding ended: the plane in which it ended and
+the number of pairs coded in that plane. A segment coded to its last plane
+reports the last plane and 1,024 pairs. A budget stop before pair *j* of plane
+*p* reports *p* and *j*. A segment that codes no plane reports its top plane
+and 0. The decoder codes the planes above PLANE whole and the first PAIRS
+pairs of PLANE, and needs both figures because a budget stop can fall
+anywhere in a plane.
+
+Reorder buffer
+--------------
+
+Slot *j* is held in the lane's 256-word reorder buffer at address
+``j mod 256``. Words are written there when complete, through a queue of
+eight entries, one write per cycle. A pair completes at most four words and
+a pad one, and each takes a cycle of its own. A written flag per slot tells
+the merger which words have reached the buffer, and the merger reads only
+the written words at the head, in slot order. A pair is held back (the lane
+stalls, which never changes the coded stream) while ``n + 4 - d > 256``,
+where *d* is the number of words the merger has read, or while the write
+queue cannot take four more words.
+
+When the lane is stalled this way the pad rule guarantees that at least
+``253 - 188 = 65`` words at the head are complete, so a packet can leave and
+the lane can go on. This holds because pads go on while the pair is held.
+
+Packets
+-------
+
+A segment of *T* payload words is sent as ``max(1, ceil(T / 64))`` packets.
+Every packet but the last carries exactly 64 payload words. The last carries
+the rest (1 to 64 words, or none when *T* is 0). The segments interleave on
+the stream at packet boundaries, and the packets of one segment leave in
+order. Every packet starts with a header word. The last packet of a segment
+adds a status word and the region word before its payload. tlast marks the
+last word of every packet.
+
+Header word:
+
+=======  ========  ===========================================================
+bits     field     meaning
+=======  ========  ===========================================================
+31       LAST      1 on the last packet of the segment
+30:24    SEGMENT   descriptor index of the segment
+23:16    PACKET    packet number within the segment, from 0
+15:0     BYTES     payload bytes of the segment up to the end of this packet
+=======  ========  ===========================================================
+
+Status word (last packet only):
+
+=======  ========  ===========================================================
+bits     field     meaning
+=======  ========  ===========================================================
+31:30    CAUSE     0 coded to the last plane, 1 budget stop, 2 dropped
+29:26    TOP       top plane, 15 for an all-zero or dropped segment
+25:22    PLANE     plane in which coding ended, TOP when no plane was coded
+21:11    PAIRS     pairs coded in PLANE (0 to 1,024)
+10:0     zero
+=======  ========  ===========================================================
+
+The region word is word 0 of the segment's descriptor, passed on unchanged
+so the decoder can place the segment. The BYTES field of the last packet is
+the segment's byte count, ``4 * T``.
+
+The payload length of a packet follows from its header alone: 64 words for
+a packet with LAST clear, and ``BYTES / 4 - 64 * PACKET`` words for the last
+packet.
+
+A core reset can cut a packet. As soon as the reset ends, and before any new
+header, the merger completes the cut packet with abort words
+(``0xFFFFFFFF``), one more than the words still owed, the last with tlast.
+The receiver therefore sees a packet longer than its header promises, which
+no good packet is, and drops it. A payload word can itself be
+``0xFFFFFFFF``, so a single abort word would not be enough. The merger keeps
+a packet-open flag (a header has gone out without its tlast) and the count
+of words still owed. Core reset clears neither. Both are cleared only while
+both domains are in reset together, which is how the block powers up. The
+receiver must therefore be reset whenever both domains are.
+
+Descriptors and the run state
+-----------------------------
+
+The descriptor table holds 128 descriptors of two words (table word *2i* and
+*2i + 1* for descriptor *i*):
+
+======  =======  ==========  =================================================
+word    bits     field       use
+======  =======  ==========  =================================================
+0       31:0     REGION      origin and size of the segment in the image, sent
+                             unchanged in the status packet (origin x in 11:0,
+                             origin y in 23:12, size code in 31:24 by convention
+                             of the image format)
+1       15:0     BUDGET      byte budget of the segment's payload
+1       19:16    LASTPLANE   lowest plane to code (0 to 14, 15 codes nothing)
+1       31:20    unused      stored, never read by the coder
+======  =======  ==========  =================================================
+
+A write of COUNT (1 to 128) to the CONTROL register starts a run: the taken,
+finished and dropped counters and the interrupt are cleared, and the RUN bit
+is set. A start with any other count, or while a run is active or its
+segments are not all finished, gets SLVERR and changes nothing. Ingest takes
+segments only in the run state and only COUNT of them. The scheduler reads
+descriptor *i* when the first beat of segment *i* arrives and hands it to
+the lane before coding starts. The run state ends when COUNT segments have
+been taken (their last beat accepted) and the last descriptor has been read.
+When the finished counter reaches COUNT the DONE interrupt is raised. If a
+write of one to DONE meets the setting of DONE in the same cycle, DONE is
+set.
+
+The table is single ported. Table writes from AXI4-Lite get SLVERR while RUN
+is set, so a descriptor is never torn. Table reads are allowed at any time and
+wait behind the scheduler's reads.
+
+Ingest and dropped segments
+---------------------------
+
+The first beat of a segment goes to the lowest-numbered free lane after the
+last lane used (lane 0 after reset). A lane is free when its bank is not
+being filled or coded. s_coef_tready is low while no lane is free for a new
+segment, outside the run state, and in core reset.
+
+A segment ends at its first tlast or at its 512th beat, whichever comes
+first, and the next beat starts the next segment. A segment is good when
+both coincide. A segment whose tlast comes before its 512th beat, or whose
+512th beat has no tlast, is dropped. A dropped segment uses up its
+descriptor, counts as taken and finished, increments the dropped counter,
+and leaves one packet with CAUSE 2, TOP 15, PLANE 15, PAIRS 0 and no
+payload, so later segments keep their descriptors and the interrupt still
+comes. Framing by the 512th beat keeps a lost tlast to one dropped segment.
+A source that sends more than 512 beats before a tlast loses its next
+descriptor as well, because the beats after the 512th form a short segment
+that is dropped in turn. After a core reset the source must restart at a
+segment boundary.
+
+Lane sequence
+-------------
+
+A lane fills its bank (512 beats), waits for its descriptor and for the
+last packet of its own previous segment to leave, codes, flushes, and
+releases its bank as soon as coding ends. The next fill can therefore overlap the flush and
+the packets of the previous segment. Coding a segment of *P* planes takes
+``1024 P`` pair cycles, plus one cycle for each pad and for each cycle
+that a full reorder buffer holds a pair. Neither occurs on data whose
+budget does not truncate it and whose stream is taken at the rate it is
+made, so such a segment codes in exactly ``1024 P`` cycles.
+
+Only a segment that codes no plane skips the budget check, so it reports
+CAUSE 0 whatever its budget.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are active low, asserted asynchronously and
+released through a ``reset_sync`` in their own domain.
+
+A core reset alone clears every lane, ingest, the scheduler (run state,
+counters and interrupt) and the merger, except the merger's packet-open
+flag and owed count. Segments in flight are lost, and s_coef_tready and
+m_cmp_tvalid are held low until it ends. The descriptor table memory keeps
+its contents. The AXI4-Lite slave is in the cfg domain, which is not in
+reset, so it still takes accesses. Those that reach core-domain registers or
+the table (every address but IRQ_ENABLE, unmapped ones included) get SLVERR
+and change nothing. An access that is waiting for the core when the reset
+starts gets SLVERR too, unless the core had already carried it out and
+acknowledged it, in which case its own response is given.
+
+A cfg reset alone holds the AXI4-Lite ready signals low, clears IRQ_ENABLE
+(so irq falls) and drops any access in progress. Coding continues, and an
+access that the core had already taken is completed by the core.
+
+The access path from cfg_clk to core_clk is a request toggle with the
+address, data and strobes held until the acknowledge toggle comes back. The
+two toggles and the held fields are cleared only while both domains are in
+reset, and synchronously, so a reset of one domain alone never changes them.
+Each receiving copy follows its toggle while either domain is in reset. Each
+domain sees the other's reset through a two-flop synchronizer of the other
+reset port. The cfg side takes an acknowledge that has arrived before it
+answers SLVERR for a core reset. A reset of one side therefore never makes,
+repeats or loses an access: an access is either done once with its response,
+or answered SLVERR and not done, or (in a cfg reset) done without a
+response. Each reset must be held low for at least eight core_clk cycles, so
+that the other domain's synchronizer sees it.
+
+Clocks and modes
+----------------
+
+======== ===================================================  ===================
+clock    func                                                 shift
+======== ===================================================  ===================
+core_clk 120 MHz (8.333 ns) from the southwest corner         20 MHz (50 ns)
+cfg_clk  60 MHz, core_clk divided by 2 off the block,         20 MHz, same
+         rising edges aligned                                 waveform as core_clk
+======== ===================================================  ===================
+
+cfg_clk arrives as a port, so the AXI4-Lite ports are timed on the clock
+they have at the boundary. Paths between the two clocks are synchronous and
+are timed as such. There are no asynchronous clocks.
+
+With test_mode at 1, each ``reset_sync`` drives its domain reset straight
+from its port, which the tester holds inactive, so scan data passing through
+the synchronizer flops never resets the design. Scan has eight chains, every
+flop on one, balanced within one flop.
+
+Clock gates (``clock_gate``, test enable from scan_en) stop each idle lane
+and each idle bin coder. A lane's gate is open while it is filled, coding,
+flushing or has words left to send. A bin coder's gate opens on a bin, a pad
+or a flush. The SRAMs are clocked from the ungated branch, with MEN as their
+enable.
