@@ -58,6 +58,7 @@ module             copies   function
 ``sram_table``     1        wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
 ``clock_gate``     many     wrapper of sg13g2_slgcp_1
 ``reset_sync``     2        reset synchronizer with scan bypass
+``level_sync``     2        two-flop synchronizer of the other domain's reset
 =================  =======  ==========================================================
 
 LANES is 4. The specification accepts three lanes, with throughput in

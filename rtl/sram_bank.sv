@@ -1,0 +1,42 @@
+// Coefficient bank of one lane, 512 words of 64 bits, with registered read data.
+module sram_bank (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+  logic [63:0] read_data_q;
+
+  // MACRO
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (!write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // READ REGISTER
+  // Keep this flop beside the DOUT pins with nothing in front of it, because the macro's access time leaves little of the cycle.
+  always_ff @(posedge clk)
+    read_data_q <= macro_data;
+
+  assign read_data = read_data_q;
+
+endmodule

@@ -1,0 +1,1165 @@
+// Top-level testbench that holds the stream to the reference model's, which the model decodes back to the coded planes.
+module cowbird_enc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BEAT_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 65536;
+  localparam int SEGMENT_LIMIT = 128;
+  localparam int AXIL_TIMEOUT = 2000;  // cfg_clk cycles
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] INFO = 12'h010;
+  localparam logic [11:0] TABLE = 12'h400;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  localparam logic [31:0] ABORT_WORD = 32'hFFFF_FFFF;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  logic [63:0] s_coef_tdata = '0;
+  logic s_coef_tvalid = 1'b0;
+  logic s_coef_tlast = 1'b0;
+  wire s_coef_tready;
+
+  wire [31:0] m_cmp_tdata;
+  wire m_cmp_tvalid;
+  wire m_cmp_tlast;
+  logic m_cmp_tready = 1'b0;
+
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  wire irq;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  cowbird_enc dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .s_coef_tdata(s_coef_tdata),
+    .s_coef_tvalid(s_coef_tvalid),
+    .s_coef_tlast(s_coef_tlast),
+    .s_coef_tready(s_coef_tready),
+    .m_cmp_tdata(m_cmp_tdata),
+    .m_cmp_tvalid(m_cmp_tvalid),
+    .m_cmp_tlast(m_cmp_tlast),
+    .m_cmp_tready(m_cmp_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  // Both clocks come from one process so that their rising edges fall in the same time step.
+  real period_ns = 8.333;
+  longint unsigned cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // FAILURE AND WATCHDOG
+  string test_name = "";
+  string case_name = "";
+  string stage = "power-up";
+  longint unsigned cycle_limit = 100000;
+  bit bench_live = 1'b0;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s (test %s, stage %s, core cycle %0d)", message, test_name, stage, cycle);
+    $fatal(1, "BENCH FAIL");
+  endfunction
+
+  // Stall watchdog, so that a hung run fails early
+  localparam int STALL_LIMIT = 20000;
+  longint unsigned last_progress = 0;
+  bit coding = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (cycle > cycle_limit) fail($sformatf("watchdog: no verdict after %0d core cycles", cycle_limit));
+    if (coding && cycle > last_progress + longint'(STALL_LIMIT)) fail($sformatf("watchdog: no beat or word moved for %0d core cycles", STALL_LIMIT));
+  end
+
+  // The bench acts half a cycle away from the edges: stimulus is stable at every edge, and registered outputs are read settled.
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic cfg_edge_point();
+    do core_cycles(1); while (cfg_clk !== 1'b1);
+  endtask
+
+  task automatic cfg_tick();
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+  endtask
+
+  // RANDOM GAPS
+  // Own generators, so a run repeats whatever the simulator does with its own seed.
+  int unsigned source_random = 32'h1234_5678;
+  int unsigned sink_random = 32'h8765_4321;
+  int unsigned cfg_random = 32'h0F1E_2D3C;
+
+  function automatic int unsigned step_random(input int unsigned state);
+    int unsigned next = state;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  // CASE FILES
+  logic [67:0] beat_memory [BEAT_DEPTH];
+  logic [35:0] expect_memory [EXPECT_DEPTH];
+  logic [31:0] index_memory [SEGMENT_LIMIT];
+  logic [31:0] table_memory [256];
+  logic [31:0] params [8];
+
+  int beat_count = 0;
+  int segment_count = 0;
+  int dropped_expected = 0;
+  int segment_end [SEGMENT_LIMIT];  // beat index after the segment's last beat
+  int segment_first [SEGMENT_LIMIT];
+  int segment_words [SEGMENT_LIMIT];
+
+  task automatic load_case();
+    string folder = {"tests/cases/", case_name, "/"};
+    int total = 0;
+    int segment = 0;
+    int length = 0;
+
+    foreach (beat_memory[i]) beat_memory[i] = '1;
+    foreach (expect_memory[i]) expect_memory[i] = '1;
+    foreach (index_memory[i]) index_memory[i] = '1;
+    foreach (table_memory[i]) table_memory[i] = '1;
+    foreach (params[i]) params[i] = '1;
+    $readmemh({folder, "beats.hex"}, beat_memory);
+    $readmemh({folder, "expect.hex"}, expect_memory);
+    $readmemh({folder, "index.hex"}, index_memory);
+    $readmemh({folder, "table.hex"}, table_memory);
+    $readmemh({folder, "params.hex"}, params);
+
+    if (params[6] !== 32'd0 || params[7] !== 32'd0) fail({"params.hex of case ", case_name, " is missing or short"});
+    beat_count = params[0];
+    segment_count = params[1];
+    dropped_expected = params[2];
+    if (beat_count < 1 || beat_count > BEAT_DEPTH) fail($sformatf("case %s has %0d beats", case_name, beat_count));
+    if (segment_count < 1 || segment_count > SEGMENT_LIMIT) fail($sformatf("case %s has %0d segments", case_name, segment_count));
+    foreach (table_memory[i])
+      if (table_memory[i] === '1) fail({"table.hex of case ", case_name, " is short"});
+
+    // A segment ends at its first tlast or at its 512th beat.
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_memory[i][67:65] !== 3'b000) fail($sformatf("beats.hex line %0d is missing or malformed", i));
+      length++;
+      if (beat_memory[i][64] || length == 512) begin
+        if (segment == segment_count) fail("beats.hex has more segments than params.hex");
+        segment_end[segment] = i + 1;
+        segment++;
+        length = 0;
+      end
+    end
+    if (segment != segment_count || segment_end[segment_count - 1] != beat_count)
+      fail("beats.hex does not end its segments as params.hex says");
+
+    for (int s = 0; s < segment_count; s++) begin
+      segment_first[s] = int'(index_memory[s][31:16]);
+      segment_words[s] = int'(index_memory[s][15:0]);
+      if (index_memory[s] === '1 || segment_first[s] != total || segment_words[s] < 3)
+        fail($sformatf("index.hex entry %0d does not follow the previous one", s));
+      total += segment_words[s];
+    end
+    if (total > EXPECT_DEPTH) fail("expect.hex is larger than the bench holds");
+    for (int i = 0; i < total; i++)
+      if (expect_memory[i][35:33] !== 3'b000) fail($sformatf("expect.hex line %0d is missing or malformed", i));
+    for (int s = 0; s < segment_count; s++) begin
+      if (expect_memory[segment_first[s]][30:16] != 15'(s << 8)) fail($sformatf("expect.hex segment %0d does not open with its header", s));
+      if (!expect_memory[segment_first[s] + segment_words[s] - 1][32]) fail($sformatf("expect.hex segment %0d does not end with tlast", s));
+    end
+    $display("case %s: %0d beats, %0d segments, %0d expected words, %0d pad events", case_name, beat_count, segment_count, total, params[3]);
+  endtask
+
+  // COEFFICIENT SOURCE
+  bit source_on = 1'b0;
+  bit source_held = 1'b0;
+  bit source_extra = 1'b0;  // offer beat 0 again after the end, as a segment beyond COUNT
+  int source_next = 0;
+  int source_end = 0;
+  int source_segment = 0;
+  int source_gap_percent = 0;
+  int source_gap_left = 0;
+  int run_count = 0;
+  int segments_taken = 0;
+  bit run_open = 1'b0;  // start sent and not all COUNT segments taken
+
+  always @(negedge core_clk) begin
+    if (bench_live && !core_rst_n && s_coef_tready) fail("s_coef_tready is high during core reset");
+    if (!source_held) begin
+      if (source_gap_left > 0) begin
+        source_gap_left--;
+      end else begin
+        source_random = step_random(source_random);
+        if (source_random % 100 < source_gap_percent) source_gap_left = 1 + int'((source_random >> 8) % 12);
+      end
+      if (source_on && source_next < source_end && source_gap_left == 0) begin
+        s_coef_tvalid = 1'b1;
+        {s_coef_tlast, s_coef_tdata} = beat_memory[source_next][64:0];
+      end else if (source_on && source_next >= source_end && source_extra) begin
+        s_coef_tvalid = 1'b1;
+        {s_coef_tlast, s_coef_tdata} = beat_memory[0][64:0];
+      end else begin
+        s_coef_tvalid = 1'b0;
+      end
+    end
+    if (bench_live && core_rst_n && s_coef_tvalid && s_coef_tready) begin
+      if (!run_open) fail("a coefficient beat was accepted outside the run state or beyond COUNT");
+      if (source_next >= source_end) fail("a coefficient beat beyond the run was accepted");
+      source_next++;
+      if (source_next == segment_end[source_segment]) begin
+        source_segment++;
+        segments_taken++;
+        if (segments_taken == run_count) run_open = 1'b0;
+      end
+      source_held = 1'b0;
+      last_progress = cycle;
+    end else begin
+      source_held = s_coef_tvalid;
+    end
+  end
+
+  task automatic source_load(input int segments);
+    source_on = 1'b1;
+    source_held = 1'b0;
+    source_extra = 1'b0;
+    source_next = 0;
+    source_segment = 0;
+    source_end = segment_end[segments - 1];
+  endtask
+
+  // COMPRESSED STREAM SINK AND CHECK
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_STRETCH = 2;
+
+  int sink_mode = SINK_ALWAYS;
+  int sink_low_percent = 0;
+  int sink_low_cycles = 0;
+  int sink_high_cycles = 0;
+  int sink_stretch_left = 0;
+  int sink_random_left = 0;
+  bit sink_waiting = 1'b0;
+  logic [32:0] sink_waiting_word = '0;
+
+  int received [SEGMENT_LIMIT];
+  bit packet_open = 1'b0;
+  int packet_segment = 0;
+  int packet_words = 0;
+  int abort_words = 0;  // abort words still to come after a cut packet
+  int finished_segments = 0;
+  int words_accepted = 0;
+  longint unsigned finish_cycle [SEGMENT_LIMIT];
+  realtime finish_time [SEGMENT_LIMIT];
+
+  task automatic checker_clear(input int count);
+    run_count = count;
+    foreach (received[s]) received[s] = 0;
+    packet_open = 1'b0;
+    packet_words = 0;
+    finished_segments = 0;
+    words_accepted = 0;
+  endtask
+
+  function automatic void accept_word(input logic [32:0] word);
+    logic [32:0] expected;
+    int segment;
+
+    if (abort_words > 0) begin
+      if (word !== {abort_words == 1, ABORT_WORD})
+        fail($sformatf("word %0b %h came where %0d more abort words were due", word[32], word[31:0], abort_words));
+      abort_words--;
+      return;
+    end
+    if (!packet_open) begin
+      segment = int'(word[30:24]);
+      if (segment >= run_count) fail($sformatf("header %h names segment %0d of a run of %0d", word[31:0], segment, run_count));
+      if (received[segment] == segment_words[segment]) fail($sformatf("header %h comes after segment %0d was complete", word[31:0], segment));
+      packet_segment = segment;
+      packet_open = 1'b1;
+      packet_words = 0;
+    end
+    segment = packet_segment;
+    expected = expect_memory[segment_first[segment] + received[segment]][32:0];
+    if (word !== expected)
+      fail($sformatf("segment %0d word %0d is %0b %h, expected %0b %h", segment, received[segment], word[32], word[31:0], expected[32], expected[31:0]));
+    received[segment]++;
+    packet_words++;
+    last_progress = cycle;
+    words_accepted++;
+    if (word[32]) packet_open = 1'b0;
+    if (received[segment] == segment_words[segment]) begin
+      finish_cycle[finished_segments] = cycle + 1;
+      finish_time[finished_segments] = $realtime + period_ns / 2.0;
+      finished_segments++;
+    end
+  endfunction
+
+  // Words owed in the open packet
+  function automatic int packet_words_left();
+    int position = segment_first[packet_segment] + received[packet_segment];
+    int left = 1;
+
+    while (!expect_memory[position][32]) begin
+      position++;
+      left++;
+    end
+    return left;
+  endfunction
+
+  // A cut packet is closed by one abort word more than the words still owed.
+  task automatic cut_core();
+    core_rst_n = 1'b0;
+    abort_words = packet_open ? packet_words_left() + 1 : 0;
+    packet_open = 1'b0;
+    run_open = 1'b0;
+    run_count = 0;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (bench_live && !core_rst_n) begin
+      if (m_cmp_tvalid) fail("m_cmp_tvalid is high during core reset");
+      sink_waiting = 1'b0;
+    end else if (bench_live) begin
+      if (sink_waiting && !m_cmp_tvalid) fail("m_cmp_tvalid was withdrawn before its word was taken");
+      if (sink_waiting && {m_cmp_tlast, m_cmp_tdata} !== sink_waiting_word) fail("m_cmp_tdata or m_cmp_tlast changed while the word waited");
+    end
+
+    case (sink_mode)
+      SINK_RANDOM: begin
+        if (sink_random_left > 0) begin
+          sink_random_left--;
+        end else begin
+          sink_random = step_random(sink_random);
+          m_cmp_tready = sink_random % 100 >= sink_low_percent;
+          sink_random_left = int'((sink_random >> 8) % 24);
+        end
+      end
+      SINK_STRETCH: begin
+        if (sink_stretch_left > 0) begin
+          sink_stretch_left--;
+        end else begin
+          m_cmp_tready = !m_cmp_tready;
+          sink_stretch_left = m_cmp_tready ? sink_high_cycles : sink_low_cycles;
+        end
+      end
+      default: m_cmp_tready = 1'b1;
+    endcase
+
+    if (bench_live && core_rst_n) begin
+      if (m_cmp_tvalid && m_cmp_tready) accept_word({m_cmp_tlast, m_cmp_tdata});
+      sink_waiting = m_cmp_tvalid && !m_cmp_tready;
+      sink_waiting_word = {m_cmp_tlast, m_cmp_tdata};
+    end
+  end
+
+  // AXI4-LITE MASTER
+  bit axil_busy = 1'b0;
+  int response_gap_percent = 0;
+  int core_writes = 0;  // core-domain accesses answered outside a reset
+  int core_reads = 0;
+  int cfg_reset_ticks = 0;
+  bit run_started = 1'b0;  // the last start was answered OKAY
+
+  function automatic bit core_domain(input logic [11:0] address);
+    return address[11:2] != IRQ_ENABLE[11:2];
+  endfunction
+
+  function automatic bit response_ready();
+    cfg_random = step_random(cfg_random);
+    return cfg_random % 100 >= response_gap_percent;
+  endfunction
+
+  task automatic axil_drop();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_busy = 1'b0;
+  endtask
+
+  // A cfg reset in mid-access resets this master too, so the access is dropped and reported as abandoned.
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            output logic [1:0] response, output bit abandoned);
+    int waited = 0;
+    bit seen = 1'b0;
+    logic [1:0] seen_response = '0;
+
+    abandoned = 1'b0;
+    response = '0;
+    axil_busy = 1'b1;
+    cfg_tick();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobes;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    forever begin
+      if (!cfg_rst_n) begin
+        axil_drop();
+        abandoned = 1'b1;
+        return;
+      end
+      if (s_axil_awready !== s_axil_wready) fail("awready and wready differ while a write is offered");
+      if (s_axil_awready) break;
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("write to %h was not taken", address));
+      cfg_tick();
+    end
+
+    cfg_tick();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    waited = 0;
+    forever begin
+      if (!cfg_rst_n) begin
+        axil_drop();
+        abandoned = 1'b1;
+        return;
+      end
+      if (seen && (!s_axil_bvalid || s_axil_bresp !== seen_response)) fail("bvalid or bresp changed before the response was taken");
+      s_axil_bready = response_ready();
+      if (s_axil_bvalid && s_axil_bready) break;
+      seen = s_axil_bvalid;
+      seen_response = s_axil_bresp;
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("write to %h got no response", address));
+      cfg_tick();
+    end
+    response = s_axil_bresp;
+
+    cfg_tick();
+    s_axil_bready = 1'b0;
+    if (s_axil_bvalid) fail("bvalid stays high after its response was taken");
+    if (core_domain(address) && response != DECERR && core_rst_n) core_writes++;
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit abandoned);
+    int waited = 0;
+    bit seen = 1'b0;
+    logic [33:0] seen_response = '0;
+
+    abandoned = 1'b0;
+    response = '0;
+    data = '0;
+    axil_busy = 1'b1;
+    cfg_tick();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    forever begin
+      if (!cfg_rst_n) begin
+        axil_drop();
+        abandoned = 1'b1;
+        return;
+      end
+      if (s_axil_arready) break;
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("read of %h was not taken", address));
+      cfg_tick();
+    end
+
+    cfg_tick();
+    s_axil_arvalid = 1'b0;
+    waited = 0;
+    forever begin
+      if (!cfg_rst_n) begin
+        axil_drop();
+        abandoned = 1'b1;
+        return;
+      end
+      if (seen && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== seen_response)) fail("rvalid, rresp or rdata changed before the response was taken");
+      s_axil_rready = response_ready();
+      if (s_axil_rvalid && s_axil_rready) break;
+      seen = s_axil_rvalid;
+      seen_response = {s_axil_rresp, s_axil_rdata};
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("read of %h got no response", address));
+      cfg_tick();
+    end
+    response = s_axil_rresp;
+    data = s_axil_rdata;
+
+    cfg_tick();
+    s_axil_rready = 1'b0;
+    if (s_axil_rvalid) fail("rvalid stays high after its response was taken");
+    if (core_domain(address) && response != DECERR && core_rst_n) core_reads++;
+    axil_busy = 1'b0;
+  endtask
+
+  // Stray responses and cfg reset
+  always @(negedge core_clk) begin
+    if (bench_live && cfg_clk == 1'b0) begin
+      if (!cfg_rst_n) begin
+        cfg_reset_ticks++;
+        if (s_axil_awready || s_axil_wready || s_axil_arready) fail("an AXI4-Lite ready signal is high during cfg reset");
+        if (cfg_reset_ticks > 1 && irq) fail("irq stays high during cfg reset");
+      end else begin
+        cfg_reset_ticks = 0;
+        if (!axil_busy && (s_axil_bvalid || s_axil_rvalid)) fail("an AXI4-Lite response came with no access in progress");
+      end
+      if (run_started && finished_segments < run_count && irq) fail("irq is high before the run finished");
+    end
+  end
+
+  // REGISTER ACCESS
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      DECERR: return "DECERR";
+      default: return "EXOKAY";
+    endcase
+  endfunction
+
+  task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                               input logic [1:0] wanted);
+    logic [1:0] response;
+    bit abandoned;
+
+    axil_write(address, data, strobes, response, abandoned);
+    if (abandoned) fail($sformatf("write to %h was cut by a cfg reset", address));
+    if (response !== wanted)
+      fail($sformatf("write of %h to %h answered %s, expected %s", data, address, response_name(response), response_name(wanted)));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [1:0] wanted);
+    write_strobed(address, data, 4'hF, wanted);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, input logic [1:0] wanted, output logic [31:0] data);
+    logic [1:0] response;
+    bit abandoned;
+
+    axil_read(address, data, response, abandoned);
+    if (abandoned) fail($sformatf("read of %h was cut by a cfg reset", address));
+    if (response !== wanted)
+      fail($sformatf("read of %h answered %s, expected %s", address, response_name(response), response_name(wanted)));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] wanted);
+    logic [31:0] data;
+
+    read_register(address, OKAY, data);
+    if ((data & mask) !== (wanted & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, wanted, mask));
+  endtask
+
+  function automatic logic [31:0] status_word(input int taken, input int finished, input int dropped, input bit run);
+    return {run, 7'd0, 8'(dropped), 8'(finished), 8'(taken)};
+  endfunction
+
+  localparam logic [31:0] CONTROL_MASK = 32'h8000_00FF;
+  localparam logic [31:0] STATUS_MASK = 32'h80FF_FFFF;
+
+  task automatic expect_table(input int word, input logic [31:0] wanted);
+    expect_register(TABLE + 12'(4 * word), '1, wanted);
+  endtask
+
+  task automatic load_table();
+    foreach (table_memory[w]) write_register(TABLE + 12'(4 * w), table_memory[w], OKAY);
+  endtask
+
+  task automatic expect_irq(input bit wanted);
+    int waited = 0;
+
+    while (irq !== wanted) begin
+      if (++waited > 16) fail($sformatf("irq is not %0d", wanted));
+      cfg_tick();
+    end
+  endtask
+
+  // STATUS against the bench's counts before and after the read
+  task automatic check_status_progress();
+    int taken_before = segments_taken;
+    int finished_before = finished_segments;
+    logic [31:0] data;
+    int taken;
+    int finished;
+
+    read_register(STATUS, OKAY, data);
+    taken = int'(data[7:0]);
+    finished = int'(data[15:8]);
+    if (taken < taken_before || taken > segments_taken) fail($sformatf("STATUS TAKEN is %0d, the bench saw %0d to %0d", taken, taken_before, segments_taken));
+    if (finished < finished_before || finished > finished_segments)
+      fail($sformatf("STATUS FINISHED is %0d, the bench saw %0d to %0d", finished, finished_before, finished_segments));
+    if (int'(data[23:16]) > dropped_expected) fail($sformatf("STATUS DROPPED is %0d", data[23:16]));
+    if (segments_taken < run_count && !data[31]) fail("STATUS RUN is clear before every segment was taken");
+    if (taken_before == run_count && data[31]) fail("STATUS RUN is set after every segment was taken");
+  endtask
+
+  // RUN CONTROL
+  task automatic power_up();
+    stage = "power-up";
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8) cfg_edge_point();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_cycles(16);
+    bench_live = 1'b1;
+  endtask
+
+  task automatic start_run(input int count);
+    if (abort_words > 0) fail("the abort words have not all come before the next start");
+    checker_clear(count);
+    segments_taken = 0;
+    run_open = 1'b1;
+    run_started = 1'b0;
+    write_register(CONTROL, 32'(count), OKAY);
+    run_started = 1'b1;
+  endtask
+
+  task automatic wait_finished(input int count);
+    last_progress = cycle;
+    coding = 1'b1;
+    while (finished_segments < count) core_cycles(1);
+    coding = 1'b0;
+  endtask
+
+  task automatic check_done(input int count, input int dropped);
+    expect_register(STATUS, STATUS_MASK, status_word(count, count, dropped, 1'b0));
+    expect_register(IRQ_STATUS, 32'h1, 32'h1);
+  endtask
+
+  // Makes the counts of core writes and of all core accesses odd or even, the following start included.
+  task automatic set_parity(input bit odd);
+    logic [31:0] data;
+
+    if (((core_writes + 1) % 2 == 1) != odd) write_register(TABLE + 12'(4 * 255), table_memory[255], OKAY);
+    if (((core_writes + core_reads + 1) % 2 == 1) != odd) read_register(TABLE + 12'(4 * 255), OKAY, data);
+  endtask
+
+  task automatic run_case(input int count);
+    source_load(count);
+    start_run(count);
+    wait_finished(count);
+  endtask
+
+  // TESTS
+  task automatic test_stream();
+    stage = "table";
+    load_table();
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    stage = "coding";
+    run_case(segment_count);
+    stage = "done";
+    check_done(segment_count, dropped_expected);
+    expect_irq(1'b1);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] info;
+    real mean;
+
+    cycle_limit = 150000;
+    read_register(INFO, OKAY, info);
+    if (segment_count < 16) fail("the workload case needs 16 segments");
+    test_stream();
+    mean = real'(finish_cycle[15] - finish_cycle[3]) / 12.0;
+    $display("FIGURE segment_cycles %.2f", mean);
+    $display("FIGURE lanes %0d", info[3:0]);
+    $display("FIGURE steady_start_ns %.3f", finish_time[3]);
+    $display("FIGURE steady_end_ns %.3f", finish_time[15]);
+  endtask
+
+  task automatic test_stalls();
+    int seed = 1;
+
+    cycle_limit = 150000;
+    void'($value$plusargs("seed=%d", seed));
+    source_random = 32'h9E37_79B9 * (seed + 1);
+    sink_random = 32'h85EB_CA6B * (seed + 1);
+    cfg_random = 32'hC2B2_AE35 * (seed + 1);
+    source_gap_percent = 30;
+    sink_mode = SINK_RANDOM;
+    sink_low_percent = 40;
+    response_gap_percent = 50;
+    stage = "table";
+    load_table();
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    stage = "coding";
+    source_load(segment_count);
+    start_run(segment_count);
+    last_progress = cycle;
+    coding = 1'b1;
+    while (finished_segments < segment_count) begin
+      check_status_progress();
+      core_cycles(40);
+    end
+    coding = 1'b0;
+    stage = "done";
+    check_done(segment_count, dropped_expected);
+    expect_irq(1'b1);
+  endtask
+
+  task automatic test_backpressure();
+    cycle_limit = 150000;
+    if (params[3] == 0) fail("the pad case has no pad event");
+    stage = "table";
+    load_table();
+    stage = "coding";
+    sink_low_cycles = 8000;
+    sink_high_cycles = 40;
+    sink_stretch_left = 0;
+    sink_mode = SINK_STRETCH;
+    source_load(segment_count);
+    start_run(segment_count);
+    // First a stretch longer than the whole coding fills the reorder buffer, then short releases keep it nearly full.
+    wait (m_cmp_tvalid === 1'b1);
+    wait (m_cmp_tready === 1'b1);
+    sink_low_cycles = 800;
+    wait_finished(segment_count);
+    stage = "done";
+    check_done(segment_count, dropped_expected);
+  endtask
+
+  task automatic test_drops();
+    int dropped_packets = 0;
+
+    cycle_limit = 100000;
+    for (int s = 0; s < segment_count; s++)
+      if (segment_words[s] == 3 && expect_memory[segment_first[s] + 1][31:30] == 2'd2) dropped_packets++;
+    if (dropped_expected == 0 || dropped_packets != dropped_expected)
+      fail($sformatf("the drops case has %0d header-only packets with CAUSE 2 for %0d drops", dropped_packets, dropped_expected));
+    test_stream();
+    write_register(IRQ_STATUS, 32'h1, OKAY);
+    expect_irq(1'b0);
+    expect_register(IRQ_STATUS, 32'h1, 32'h0);
+  endtask
+
+  task automatic test_runstate();
+    logic [31:0] data;
+    logic [31:0] lanes;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [11:0] unmapped [6] = '{12'h014, 12'h020, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    int count = segment_count;
+    int word = 0;
+
+    cycle_limit = 150000;
+    stage = "reset values";
+    source_load(count);
+    expect_register(CONTROL, CONTROL_MASK, 32'h0);
+    expect_register(STATUS, STATUS_MASK, 32'h0);
+    expect_register(IRQ_STATUS, 32'h1, 32'h0);
+    expect_register(IRQ_ENABLE, 32'h1, 32'h0);
+    read_register(INFO, OKAY, lanes);
+    if (lanes[3:0] != 4'd4 && lanes[3:0] != 4'd3) fail($sformatf("INFO LANES is %0d", lanes[3:0]));
+    if (irq !== 1'b0) fail("irq is high after reset");
+
+    stage = "address decode";
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], DECERR, data);
+      write_register(unmapped[i], 32'h0000_0001, DECERR);
+    end
+    write_register(STATUS, 32'hFFFF_FFFF, OKAY);
+    write_register(INFO, 32'h0, OKAY);
+    expect_register(STATUS, STATUS_MASK, 32'h0);
+    expect_register(INFO, 32'hF, lanes);
+    write_register(IRQ_ENABLE + 12'd3, 32'h1, OKAY);
+    expect_register(IRQ_ENABLE + 12'd2, 32'h1, 32'h1);
+    write_register(IRQ_ENABLE, 32'h0, OKAY);
+
+    stage = "start refused";
+    write_register(CONTROL, 32'd0, SLVERR);
+    write_register(CONTROL, 32'd129, SLVERR);
+    write_register(CONTROL, 32'd255, SLVERR);
+    write_strobed(CONTROL, 32'(count), 4'b1110, OKAY);
+    core_cycles(20);
+    expect_register(CONTROL, CONTROL_MASK, 32'h0);
+    expect_register(STATUS, STATUS_MASK, 32'h0);
+
+    stage = "table";
+    load_table();
+    expect_table(0, table_memory[0]);
+    expect_table(2 * count - 1, table_memory[2 * count - 1]);
+    expect_register(TABLE + 12'd3, '1, table_memory[0]);
+    write_register(TABLE + 12'(4 * 255), 32'h1122_3344, OKAY);
+    write_strobed(TABLE + 12'(4 * 255), 32'hAABB_CCDD, 4'b0101, OKAY);
+    expect_table(255, 32'h11BB_33DD);
+    write_register(TABLE + 12'(4 * 255), table_memory[255], OKAY);
+
+    // A write and a read offered in one cycle: the write goes first, so the read returns the new word.
+    stage = "write and read together";
+    write_and_read(TABLE + 12'(4 * 254), 32'h5A5A_A5A5, write_response, read_response, data);
+    if (write_response !== OKAY || read_response !== OKAY || data !== 32'h5A5A_A5A5)
+      fail($sformatf("write and read together gave %s, %s and %h", response_name(write_response), response_name(read_response), data));
+    write_register(TABLE + 12'(4 * 254), table_memory[254], OKAY);
+
+    stage = "run";
+    start_run(count);
+    expect_register(CONTROL, CONTROL_MASK, 32'h8000_0000 | 32'(count));
+    write_register(CONTROL, 32'(count), SLVERR);
+    write_register(TABLE, ~table_memory[0], SLVERR);
+    write_register(TABLE + 12'(4 * 200), ~table_memory[200], SLVERR);
+    expect_table(0, table_memory[0]);
+    expect_table(200, table_memory[200]);
+    while (segments_taken < count) begin
+      expect_table(word, table_memory[word]);
+      word = (word + 1) % (2 * count);
+      check_status_progress();
+    end
+
+    stage = "unfinished";
+    source_extra = 1'b1;
+    write_register(CONTROL, 32'(count), SLVERR);
+    read_register(STATUS, OKAY, data);
+    if (finished_segments == count) fail("the run finished too early for the unfinished-start check");
+    if (data[31] || int'(data[7:0]) != count || int'(data[15:8]) > finished_segments)
+      fail($sformatf("STATUS is %h with every segment taken and %0d finished", data, finished_segments));
+    expect_register(CONTROL, CONTROL_MASK, 32'(count));
+
+    // RUN is clear once every segment is taken, so the table takes writes while the last segments are still coded.
+    write_register(TABLE + 12'(4 * 200), ~table_memory[200], OKAY);
+    expect_table(200, ~table_memory[200]);
+    write_register(TABLE + 12'(4 * 200), table_memory[200], OKAY);
+    if (finished_segments == count) fail("the run finished too early for the table write after the run state");
+    wait_finished(count);
+
+    stage = "done";
+    core_cycles(2000);
+    check_done(count, 0);
+    if (irq !== 1'b0) fail("irq is high with IRQ_ENABLE clear");
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    expect_irq(1'b1);
+    expect_register(IRQ_ENABLE, 32'h1, 32'h1);
+    write_register(IRQ_STATUS, 32'h0, OKAY);
+    write_strobed(IRQ_STATUS, 32'h1, 4'b1110, OKAY);
+    expect_register(IRQ_STATUS, 32'h1, 32'h1);
+    if (irq !== 1'b1) fail("irq fell without a clear");
+    write_register(IRQ_STATUS, 32'h1, OKAY);
+    expect_register(IRQ_STATUS, 32'h1, 32'h0);
+    expect_irq(1'b0);
+    write_register(IRQ_ENABLE, 32'h0, OKAY);
+
+    // Two runs of one segment: the second start clears the DONE that the first run left.
+    stage = "second run";
+    run_case(1);
+    check_done(1, 0);
+    stage = "third run";
+    source_load(1);
+    start_run(1);
+    expect_register(IRQ_STATUS, 32'h1, 32'h0);
+    wait_finished(1);
+    check_done(1, 0);
+
+    stage = "largest count";
+    source_on = 1'b0;
+    start_run(SEGMENT_LIMIT);
+    expect_register(CONTROL, CONTROL_MASK, 32'h8000_0000 | SEGMENT_LIMIT);
+    write_register(CONTROL, 32'd1, SLVERR);
+    expect_register(STATUS, STATUS_MASK, status_word(0, 0, 0, 1'b1));
+  endtask
+
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
+                                output logic [1:0] write_response, output logic [1:0] read_response, output logic [31:0] read_data);
+    int waited = 0;
+    bit write_taken = 1'b0;
+    bit read_taken = 1'b0;
+    bit write_done = 1'b0;
+    bit read_done = 1'b0;
+
+    axil_busy = 1'b1;
+    cfg_tick();
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!(write_done && read_done)) begin
+      if (s_axil_awvalid && s_axil_awready !== s_axil_wready) fail("awready and wready differ while a write is offered");
+      if (s_axil_arvalid && s_axil_arready && !write_taken) fail("the read was taken ahead of the write offered with it");
+      if (s_axil_bvalid) begin
+        write_response = s_axil_bresp;
+        write_done = 1'b1;
+      end
+      if (s_axil_rvalid) begin
+        read_response = s_axil_rresp;
+        read_data = s_axil_rdata;
+        read_done = 1'b1;
+      end
+      write_taken = write_taken || (s_axil_awvalid && s_axil_awready);
+      read_taken = read_taken || (s_axil_arvalid && s_axil_arready);
+      if (++waited > AXIL_TIMEOUT) fail("a write and a read offered together did not both complete");
+      cfg_tick();
+      if (write_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (read_taken) s_axil_arvalid = 1'b0;
+      if (write_done) s_axil_bready = 1'b0;
+      if (read_done) s_axil_rready = 1'b0;
+    end
+    if (s_axil_bvalid || s_axil_rvalid) fail("a response stays high after it was taken");
+    core_writes++;
+    core_reads++;
+    axil_busy = 1'b0;
+  endtask
+
+  // Core reset at idle after a start
+  task automatic core_reset_at_idle(input bit odd);
+    stage = odd ? "core reset after an odd count" : "core reset after an even count";
+    set_parity(odd);
+    source_load(1);
+    start_run(1);
+    wait_finished(1);
+    expect_irq(1'b1);
+    core_cycles(4);
+    cut_core();
+    core_cycles(24);
+    core_rst_n = 1'b1;
+    source_extra = 1'b1;
+    expect_irq(1'b0);
+    expect_register(STATUS, STATUS_MASK, 32'h0);
+    expect_register(CONTROL, CONTROL_MASK, 32'h0);
+    write_register(TABLE + 12'(4 * 255), ~table_memory[255], OKAY);
+    expect_table(255, ~table_memory[255]);
+    write_register(TABLE + 12'(4 * 255), table_memory[255], OKAY);
+    core_cycles(20);
+    source_extra = 1'b0;
+  endtask
+
+  logic [31:0] cut_data = '0;
+  logic [1:0] cut_response = '0;
+  bit cut_abandoned = 1'b0;
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+
+    cycle_limit = 150000;
+    stage = "table";
+    load_table();
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    core_reset_at_idle(1'b1);
+    core_reset_at_idle(1'b0);
+
+    // Packet cut with a read waiting for the core
+    stage = "core reset in traffic";
+    source_load(segment_count);
+    start_run(segment_count);
+    while (!(packet_open && packet_words >= 2 && packet_words_left() >= 12 && source_next < source_end)) core_cycles(1);
+    fork
+      axil_read(STATUS, cut_data, cut_response, cut_abandoned);
+    join_none
+    wait (s_axil_arvalid && s_axil_arready);
+    @(posedge cfg_clk);
+    #(period_ns / 4.0);
+    if (!packet_open) fail("the packet closed before the core reset could cut it");
+    cut_core();
+    $display("core reset cuts packet %0d of segment %0d after %0d words, %0d abort words due",
+             expect_memory[segment_first[packet_segment] + received[packet_segment] - packet_words][23:16], packet_segment, packet_words, abort_words);
+    wait (!axil_busy);
+    if (cut_response !== SLVERR) fail($sformatf("a read waiting for the core when it reset answered %s", response_name(cut_response)));
+
+    stage = "accesses in core reset";
+    read_register(STATUS, SLVERR, data);
+    read_register(TABLE, SLVERR, data);
+    read_register(12'h014, SLVERR, data);
+    write_register(12'h800, 32'h1, SLVERR);
+    write_register(TABLE, ~table_memory[0], SLVERR);
+    write_register(CONTROL, 32'(segment_count), SLVERR);
+    write_register(IRQ_ENABLE, 32'h0, OKAY);
+    expect_register(IRQ_ENABLE, 32'h1, 32'h0);
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    expect_register(IRQ_ENABLE, 32'h1, 32'h1);
+    core_cycles(8);
+
+    // The access is offered on the first cfg_clk edge after the release.
+    stage = "first access after core reset";
+    cfg_edge_point();
+    core_rst_n = 1'b1;
+    expect_table(0, table_memory[0]);
+    expect_register(STATUS, STATUS_MASK, 32'h0);
+    core_cycles(200);
+    if (abort_words > 0) fail("the abort words did not all come after the core reset cut a packet");
+
+    stage = "run after core reset";
+    run_case(segment_count);
+    check_done(segment_count, dropped_expected);
+    expect_irq(1'b1);
+  endtask
+
+  // Cfg reset at idle after a start
+  task automatic cfg_reset_at_idle(input bit odd);
+    stage = odd ? "cfg reset after an odd count" : "cfg reset after an even count";
+    set_parity(odd);
+    source_load(1);
+    start_run(1);
+    wait_finished(1);
+    expect_irq(1'b1);
+    source_extra = 1'b1;
+    cfg_edge_point();
+    cfg_rst_n = 1'b0;
+    repeat (10) cfg_edge_point();
+    cfg_rst_n = 1'b1;
+    expect_register(STATUS, STATUS_MASK, status_word(1, 1, 0, 1'b0));
+    expect_register(IRQ_ENABLE, 32'h1, 32'h0);
+    if (irq !== 1'b0) fail("irq is high after cfg reset");
+    expect_register(IRQ_STATUS, 32'h1, 32'h1);
+    write_register(TABLE + 12'(4 * 255), ~table_memory[255], OKAY);
+    expect_table(255, ~table_memory[255]);
+    write_register(TABLE + 12'(4 * 255), table_memory[255], OKAY);
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    expect_irq(1'b1);
+    source_extra = 1'b0;
+  endtask
+
+  task automatic test_cfg_reset();
+    int words_before;
+
+    cycle_limit = 150000;
+    stage = "table";
+    load_table();
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    cfg_reset_at_idle(1'b1);
+    cfg_reset_at_idle(1'b0);
+
+    // Cfg reset with a read in progress
+    stage = "cfg reset in traffic";
+    source_load(segment_count);
+    start_run(segment_count);
+    while (!(packet_open && source_next < source_end)) core_cycles(1);
+    fork
+      axil_read(STATUS, cut_data, cut_response, cut_abandoned);
+    join_none
+    wait (s_axil_arvalid && s_axil_arready);
+    @(posedge cfg_clk);
+    #(period_ns / 4.0);
+    cfg_rst_n = 1'b0;
+    words_before = words_accepted;
+    wait (!axil_busy);
+    if (!cut_abandoned) fail("the read in progress was not cut by the cfg reset");
+    repeat (100) cfg_edge_point();
+    if (words_accepted == words_before) fail("no compressed word left during the cfg reset");
+    cfg_rst_n = 1'b1;
+    stage = "first access after cfg reset";
+    expect_table(1, table_memory[1]);
+    expect_register(IRQ_ENABLE, 32'h1, 32'h0);
+    wait_finished(segment_count);
+
+    stage = "done after cfg reset";
+    check_done(segment_count, dropped_expected);
+    if (irq !== 1'b0) fail("irq is high with IRQ_ENABLE cleared by cfg reset");
+    write_register(IRQ_ENABLE, 32'h1, OKAY);
+    expect_irq(1'b1);
+    stage = "cfg reset with irq high";
+    cfg_edge_point();
+    cfg_rst_n = 1'b0;
+    repeat (6) cfg_edge_point();
+    cfg_rst_n = 1'b1;
+    expect_register(IRQ_ENABLE, 32'h1, 32'h0);
+    if (irq !== 1'b0) fail("irq is high after cfg reset");
+    expect_register(IRQ_STATUS, 32'h1, 32'h1);
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "workload": case_name = "workload";
+      "mixed": case_name = "mixed";
+      "stalls": case_name = "short";
+      "backpressure": case_name = "pad";
+      "interleave": case_name = "interleave";
+      "drops": case_name = "drops";
+      "runstate": case_name = "short";
+      "core_reset": case_name = "short";
+      "cfg_reset": case_name = "short";
+      default: fail("unknown test");
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    load_case();
+    power_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "backpressure": test_backpressure();
+      "drops": test_drops();
+      "runstate": test_runstate();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      default: test_stream();
+    endcase
+
+    stage = "end";
+    core_cycles(100);
+    $display("test %s: %0d segments, %0d words, core cycle %0d", test_name, finished_segments, words_accepted, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
