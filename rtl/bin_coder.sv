@@ -1,4 +1,4 @@
-// Run-length bin coder of one probability interval, packing its codewords into 32-bit words.
+// State and word packing of one run-length bin coder, for one probability interval.
 module bin_coder #(
   parameter int RUN_BITS = 0             // m of the coder
 ) (
@@ -6,57 +6,63 @@ module bin_coder #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,            // opens the coder's clock gate
-  input  logic        clear,             // segment start
   input  logic        force_step,        // pad or flush step, never with bins
-  input  logic [3:0]  bin_select,        // bins of the pair that go to this coder
+  input  logic [3:0]  bin_select,        // bins of the step that go to this coder
   input  logic [3:0]  bin_lps,
-  input  logic [7:0]  slot_base,         // n before the pair
-  input  logic [7:0]  reserve_offsets,   // reservations at the bins before bin s, in bits 2s+1:2s
-  output logic [3:0]  reserve,           // bin at which the coder reserves this cycle
-  output logic        complete,          // a word completes this cycle
-  output logic        holds_word,        // a current word is reserved
-  output logic        holds_next,        // a next word is reserved
-  output logic [7:0]  word_slot,
+  input  logic [7:0]  slot_base,         // n before the step
+  input  logic [7:0]  reserve_offsets,   // reservations before bin s in the step, in bits 2s+1:2s
+  output logic [3:0]  reserve,           // bin at which the coder reserves a slot
+  output logic        complete,          // the current word completes in this step
+  output logic        holds_word,
+  output logic        holds_next,
   output logic [7:0]  current_slot,
-  output logic [31:0] word
+  output logic [7:0]  word_slot,         // the last completed word
+  output logic [2:0]  word_bytes,        // its whole bytes in word_data, 4 unless it was padded
+  output logic [31:0] word_data,
+  output logic [6:0]  word_tail          // partial byte after the whole ones of a padded word
 );
 
-  localparam int CODE_BITS = RUN_BITS + 1;
-  localparam int PAIR_BITS = 4 * CODE_BITS;
-  localparam int SPILL_BITS = PAIR_BITS - 1;
   localparam int COUNT_BITS = (RUN_BITS > 0) ? RUN_BITS : 1;
-  localparam logic [COUNT_BITS-1:0] RUN_LAST = (RUN_BITS > 0) ? COUNT_BITS'((1 << RUN_BITS) - 1) : '0;
+  localparam logic [COUNT_BITS-1:0] RUN_LAST = COUNT_BITS'((1 << RUN_BITS) - 1);
   localparam logic [5:0] RESERVE_FILL = 6'(32 - RUN_BITS);
+  localparam logic [3:0] LPS_BITS = 4'(RUN_BITS + 1);
 
   logic                  gated_clk;
+  logic [3:0]            byte_clk;
+  logic                  current_clk;
+  logic                  next_clk;
+  logic                  word_clk;
 
-  logic [31:0]           word_q;
-  logic [SPILL_BITS-1:0] spill_q;        // bits of the current word while the word register is full
-  logic [4:0]            fill_q;         // bits written into the current word
+  logic [31:0]           word_q;         // whole bytes of the current word, byte 0 in bits 31:24
+  logic [6:0]            tail_q;         // bits of the byte being filled, first bit in bit 6
+  logic [4:0]            fill_q;
   logic [COUNT_BITS-1:0] run_q;
   logic                  holds_word_q;
   logic                  holds_next_q;
-  logic                  full_q;
-  logic [7:0]            slot_a_q;       // slot of the word register
-  logic [1:0]            offset_a_q;
-  logic [7:0]            slot_b_q;       // slot of the next word, or of the current word while full
-  logic [1:0]            offset_b_q;
+  logic [7:0]            current_slot_q;
+  logic [7:0]            next_slot_q;
+  logic [7:0]            word_slot_q;
+  logic [2:0]            word_bytes_q;
 
   logic [COUNT_BITS-1:0] run;
-  logic [PAIR_BITS-1:0]  code;
-  logic [4:0]            length;
+  logic [7:0]            code;           // first bit in bit 7
+  logic [3:0]            length;
+  logic [7:0]            step_code;      // codewords of the step, or the pad codeword
+  logic [3:0]            step_length;
+  logic [3:0]            start;          // bins that open a source word
+  logic [3:0]            emitted [4];    // codeword bits before each bin
   logic                  reserved;
   logic [1:0]            new_offset;
+  logic [7:0]            new_slot;
+  logic [6:0]            tail_valid;
+  logic [15:1]           merged;
+  logic                  byte_done;
   logic [5:0]            fill_sum;
   logic                  overflow;
-  logic [31:0]           rotated;
-  logic [31:0]           spill_mask;
-  logic [31:0]           base;
-  logic [31:0]           word_next;
-  logic [SPILL_BITS-1:0] spill_next;
-  logic [4:0]            fill_next;
+  logic                  current_enable;
+  logic [3:0]            byte_enable;
 
-  // CLOCK GATE
+  // CLOCK GATES
   clock_gate u_gate (
     .clk         (clk),
     .enable      (enable),
@@ -64,46 +70,132 @@ module bin_coder #(
     .gated_clk   (gated_clk)
   );
 
-  // CODEWORDS OF THE CYCLE
-  always_comb begin
-    run = run_q;
-    code = '0;
-    length = '0;
-    reserve = '0;
-    reserved = 1'b0;
-    for (int position = 0; position < 4; position++) begin
-      if (bin_select[position] && !force_step) begin
-        if (run == '0 && !reserved && !holds_next_q && (!holds_word_q || {1'b0, fill_q} + {1'b0, length} >= RESERVE_FILL)) begin
-          reserve[position] = 1'b1;
-          reserved = 1'b1;
+  for (genvar index = 0; index < 4; index++) begin : gen_byte_gate
+    clock_gate u_byte_gate (
+      .clk         (gated_clk),
+      .enable      (byte_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk[index])
+    );
+  end
+
+  clock_gate u_current_gate (
+    .clk         (gated_clk),
+    .enable      (current_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (gated_clk),
+    .enable      (reserved),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (gated_clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // CODEWORDS OF THE STEP
+  // The interleaver splits any step that would bring more than eight bits to one coder.
+  if (RUN_BITS == 0) begin : gen_flags
+    // one flag, one codeword
+    always_comb begin
+      code = '0;
+      length = '0;
+      for (int position = 0; position < 4; position++) begin
+        start[position] = bin_select[position];
+        emitted[position] = length;
+        if (bin_select[position]) begin
+          code[3'd7 - length[2:0]] = !bin_lps[position];
+          length = length + 4'd1;
         end
-        if (RUN_BITS == 0) begin
-          code = {code[PAIR_BITS-2:0], !bin_lps[position]};
-          length = length + 5'd1;
-        end else if (bin_lps[position]) begin
-          code = (code << CODE_BITS) | PAIR_BITS'(run);
-          length = length + 5'(CODE_BITS);
-          run = '0;
-        end else if (run == RUN_LAST) begin
-          code = {code[PAIR_BITS-2:0], 1'b1};
-          length = length + 5'd1;
-          run = '0;
-        end else begin
-          run = run + 1'b1;
+      end
+      run = '0;
+    end
+  end else if (RUN_BITS == 1) begin : gen_pairs
+    // runs of two, codewords in any order
+    always_comb begin
+      run = run_q;
+      code = '0;
+      length = '0;
+      for (int position = 0; position < 4; position++) begin
+        start[position] = bin_select[position] && run == '0;
+        emitted[position] = length;
+        if (bin_select[position]) begin
+          if (bin_lps[position]) begin
+            code[3'd6 - length[2:0]] = run[0];
+            length = length + 4'd2;
+            run = '0;
+          end else if (run == RUN_LAST) begin
+            code[3'd7 - length[2:0]] = 1'b1;
+            length = length + 4'd1;
+            run = '0;
+          end else begin
+            run = run + 1'b1;
+          end
+        end
+      end
+    end
+  end else begin : gen_runs
+    // With runs of four or more, a full run can only come before the LPS codewords of a step.
+    logic                  full_run;
+    logic [1:0]            lps_count;
+    logic [COUNT_BITS-1:0] first_run;
+    logic [COUNT_BITS-1:0] second_run;
+    logic [7:0]            lps_code;
+
+    always_comb begin
+      run = run_q;
+      full_run = 1'b0;
+      lps_count = '0;
+      first_run = '0;
+      second_run = '0;
+      for (int position = 0; position < 4; position++) begin
+        start[position] = bin_select[position] && run == '0;
+        emitted[position] = 4'(full_run) + ((lps_count == 2'd0) ? 4'd0 : (lps_count == 2'd1) ? LPS_BITS : 4'(2 * RUN_BITS + 2));
+        if (bin_select[position]) begin
+          if (bin_lps[position]) begin
+            if (lps_count == 2'd0)
+              first_run = run;
+            else
+              second_run = run;
+            lps_count = lps_count + 2'd1;
+            run = '0;
+          end else if (run == RUN_LAST) begin
+            full_run = 1'b1;
+            run = '0;
+          end else begin
+            run = run + 1'b1;
+          end
         end
       end
     end
 
-    // Pad codeword: the open run closed by an LPS that was never coded.
-    if (force_step && run_q != '0) begin
-      code = PAIR_BITS'(run_q);
-      length = 5'(CODE_BITS);
-      run = '0;
+    assign lps_code = 8'({1'b0, first_run, 1'b0, second_run, 8'd0} >> (2 * RUN_BITS + 2));
+    assign code = full_run ? {1'b1, lps_code[7:1]} : lps_code;
+    assign length = 4'(full_run) + ((lps_count == 2'd0) ? 4'd0 : (lps_count == 2'd1) ? LPS_BITS : 4'(2 * RUN_BITS + 2));
+  end
+
+  // RESERVATION
+  // A source word that starts with fewer than m + 1 free bits reserves the next slot.
+  always_comb begin
+    reserve = '0;
+    reserved = 1'b0;
+    if (!force_step) begin
+      for (int position = 0; position < 4; position++) begin
+        if (start[position] && !reserved && !holds_next_q && (!holds_word_q || {1'b0, fill_q} + {2'b0, emitted[position]} >= RESERVE_FILL)) begin
+          reserve[position] = 1'b1;
+          reserved = 1'b1;
+        end
+      end
     end
   end
 
-  // RESERVED SLOT
-  // A new slot is kept as n plus the reservations before it in the pair, and the sum is formed when it is read.
   always_comb begin
     new_offset = '0;
     for (int position = 0; position < 4; position++)
@@ -111,76 +203,86 @@ module bin_coder #(
         new_offset = new_offset | reserve_offsets[2*position +: 2];
   end
 
-  // WORD PACKING
-  // The codewords are rotated to the fill position, so bits past the end of the word wrap to its top, where the next word starts.
-  // Only spilled bits can land in the top fill_q positions, which hold the bits already written.
-  assign fill_sum = {1'b0, fill_q} + {1'b0, length};
+  assign new_slot = slot_base + 8'(new_offset);
+
+  // BYTE PACKING
+  // A pad closes the open run with the LPS that was never coded, then completes the word with zeros.
+  assign step_code = force_step ? 8'({1'b0, run_q, 8'd0} >> (RUN_BITS + 1)) : code;
+  assign step_length = force_step ? ((run_q != '0) ? LPS_BITS : 4'd0) : length;
+
+  // The tail register keeps stale bits past the fill, so they are masked here.
+  assign tail_valid = ~(7'h7F >> fill_q[2:0]);
+  assign merged = {tail_q & tail_valid, 8'd0} | 15'({step_code, 7'd0} >> fill_q[2:0]);
+  assign byte_done = {1'b0, fill_q[2:0]} + step_length >= 4'd8;
+  assign fill_sum = {1'b0, fill_q} + {2'b0, step_length};
   assign overflow = fill_sum[5];
-  assign rotated = 32'({32'(code), 32'(code)} >> fill_sum[4:0]);
-  assign spill_mask = ~(32'hFFFF_FFFF >> fill_q);
-
-  // A coder without a current word keeps zeros where the next word will be built.
-  assign base = full_q ? {spill_q, {(32-SPILL_BITS){1'b0}}} : word_q;
-
-  assign word_next = base | (rotated & ~spill_mask);
-  assign spill_next = rotated[31 -: SPILL_BITS] & spill_mask[31 -: SPILL_BITS];
   assign complete = overflow || (force_step && holds_word_q);
-  assign fill_next = (complete && !overflow) ? 5'd0 : fill_sum[4:0];
+
+  always_comb
+    for (int index = 0; index < 4; index++)
+      byte_enable[index] = byte_done && fill_q[4:3] == 2'(index);
+
+  for (genvar index = 0; index < 4; index++) begin : gen_byte
+    logic [7:0] byte_q;
+
+    always_ff @(posedge byte_clk[index] or negedge rst_n)
+      if (!rst_n)
+        byte_q <= '0;
+      else
+        byte_q <= merged[15:8];
+
+    assign word_q[31-8*index -: 8] = byte_q;
+  end
 
   // REGISTERS
-  // Data registers take the reset as well, because the kit has no flip-flop without one.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       holds_word_q <= 1'b0;
       holds_next_q <= 1'b0;
-      full_q <= 1'b0;
       fill_q <= '0;
-      word_q <= '0;
-      spill_q <= '0;
-      slot_a_q <= '0;
-      offset_a_q <= '0;
-      slot_b_q <= '0;
-      offset_b_q <= '0;
-    end else if (clear) begin
-      holds_word_q <= 1'b0;
-      holds_next_q <= 1'b0;
-      full_q <= 1'b1;
-      fill_q <= '0;
-      spill_q <= '0;
+      tail_q <= '0;
+      run_q <= '0;
     end else begin
-      full_q <= complete;
-      fill_q <= fill_next;
-      word_q <= word_next;
-      spill_q <= spill_next;
+      fill_q <= (complete && !overflow) ? 5'd0 : fill_sum[4:0];
+      tail_q <= byte_done ? merged[7:1] : merged[15:9];
+      run_q <= force_step ? '0 : run;
       holds_word_q <= complete ? (holds_next_q || reserved) : (holds_word_q || reserved);
       holds_next_q <= !complete && (holds_next_q || (holds_word_q && reserved));
-      slot_a_q <= holds_word_q ? current_slot : slot_base;
-      offset_a_q <= holds_word_q ? 2'd0 : new_offset;
-      if (reserved) begin
-        slot_b_q <= slot_base;
-        offset_b_q <= new_offset;
-      end
     end
   end
 
-  if (RUN_BITS > 0) begin : gen_run
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n)
-        run_q <= '0;
-      else if (clear)
-        run_q <= '0;
-      else
-        run_q <= run;
+  // SLOTS
+  // A new current word is the held next word, or the slot reserved in this step.
+  assign current_enable = complete || (reserved && !holds_word_q);
+
+  always_ff @(posedge current_clk or negedge rst_n)
+    if (!rst_n)
+      current_slot_q <= '0;
+    else
+      current_slot_q <= holds_next_q ? next_slot_q : new_slot;
+
+  always_ff @(posedge next_clk or negedge rst_n)
+    if (!rst_n)
+      next_slot_q <= '0;
+    else
+      next_slot_q <= new_slot;
+
+  always_ff @(posedge word_clk or negedge rst_n)
+    if (!rst_n) begin
+      word_slot_q <= '0;
+      word_bytes_q <= '0;
+    end else begin
+      word_slot_q <= current_slot_q;
+      word_bytes_q <= overflow ? 3'd4 : {1'b0, fill_q[4:3]} + 3'(byte_done);
     end
-  end else begin : gen_no_run
-    assign run_q = '0;
-  end
 
   // OUTPUTS
-  assign current_slot = full_q ? slot_b_q + 8'(offset_b_q) : slot_a_q + 8'(offset_a_q);
+  assign current_slot = current_slot_q;
   assign holds_word = holds_word_q;
   assign holds_next = holds_next_q;
-  assign word_slot = slot_a_q;               // complete words always have offset 0
-  assign word = word_q;
+  assign word_slot = word_slot_q;
+  assign word_bytes = word_bytes_q;
+  assign word_data = word_q;
+  assign word_tail = tail_q;
 
 endmodule

@@ -40,7 +40,7 @@ module cowbird_enc (
   output logic [7:0]  scan_out
 );
 
-  localparam int LANES = 4;   // three is the accepted fallback, with throughput in proportion
+  localparam int LANES = 3;   // four planned, three chosen at the first synthesis count
 
   // RESETS
   // Each domain also sees the other's reset port through a synchronizer of its own, because
