@@ -1,0 +1,76 @@
+# Mode constraints are read as sign-off reads them, with scan held by case
+# analysis, so the flow's own setting must not leak in.
+set ::env(FLOW_SCAN_FREE) 0
+set mode $::env(MODE)
+set sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+
+read_db $::env(FLOW_ODB)
+
+# LIBRARIES
+# Slow corner: the kit's cells and the Liberty view of every macro in the design
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [[$inst getMaster] getName]
+    }
+}
+foreach macro [lsort -unique $macros] {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# CONSTRAINTS
+# A name that matches nothing is only a warning in OpenSTA, so the messages are
+# kept and searched.
+utl::teeStringBegin
+read_sdc $sdc
+set messages [utl::teeStringEnd]
+set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\].*not found.*$} $messages]
+
+# UNCONSTRAINED
+# As sign-off judges it: a pin held by case analysis is idle, and an input
+# without a delay, or an endpoint that only such an input reaches, passes when
+# set_max_delay bounds every path through it.
+proc bounded {args} {
+    set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    expr {[llength $ends] && [lsearch -exact [lmap end $ends { $end is_path_delay }] 0] < 0}
+}
+
+set loose {}
+set kinds {input_delay output_delay multiple_clocks no_clock endpoints loops generated_clocks}
+for {set index 0} {$index < [llength $kinds]} {incr index} {
+    set flags [lrepeat [llength $kinds] 0]
+    lset flags $index 1
+    foreach finding [sta::check_timing_cmd {*}$flags] {
+        foreach name [lrange $finding 1 end] {
+            set kind [lindex $kinds $index]
+            set port [get_ports -quiet $name]
+            if {$port ne ""} {
+                set value [sta::pin_sim_logic_value [sta::get_port_pin_error port $port]]
+                if {$value in {0 1}} continue
+                if {$kind eq "input_delay" && [bounded -from $port]} continue
+            } elseif {$kind eq "endpoints" && [bounded -to [get_pins $name]]} {
+                continue
+            }
+            lappend loose "$kind $name"
+        }
+    }
+}
+foreach item [lrange $loose 0 19] {
+    puts "unconstrained $item"
+}
+
+# TIMING
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 3 -format end
+
+# VERDICT
+if {[llength $unmatched] || [llength $loose]} {
+    puts "CONSTRAINTS $mode FAIL: [llength $unmatched] unmatched names, [llength $loose] unconstrained items"
+    exit 1
+}
+puts "CONSTRAINTS $mode PASS"

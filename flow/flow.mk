@@ -1,0 +1,61 @@
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cowbird_enc/$(FLOW_VARIANT)
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+.PHONY: flow-synth flow-floorplan place detail-place check-constraints check-floorplan layout-image final
+
+# INPUTS
+# ORFS follows the RTL but not the project's settings and hooks, so a change
+# there clears the stages that it feeds.
+$(FLOW_WORK)/settings.stamp: flow/config.mk
+	rm -rf $(FLOW_RESULTS)
+	mkdir -p $(FLOW_WORK)
+	touch $@
+
+$(FLOW_WORK)/hooks.stamp: $(FLOW_WORK)/settings.stamp $(filter-out flow/check_constraints.tcl flow/image.tcl,$(wildcard flow/*.tcl))
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	touch $@
+
+# STAGES
+flow-synth: $(FLOW_WORK)/hooks.stamp
+	$(ORFS) synth
+
+flow-floorplan: $(FLOW_WORK)/hooks.stamp
+	$(ORFS) floorplan
+
+# CI stops at global placement, the database that sign-off's early run reads
+place: $(FLOW_WORK)/hooks.stamp
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-constraints FLOW_ODB=$(PLACED_ODB)
+
+detail-place: $(FLOW_WORK)/hooks.stamp
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-constraints FLOW_ODB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory layout-image
+
+final: $(FLOW_WORK)/hooks.stamp
+	$(ORFS) finish
+
+# CHECKS
+FLOW_ODB ?= $(PLACED_ODB)
+
+check-constraints:
+	mkdir -p $(FLOW_LOGS)
+	MODE=func FLOW_ODB=$(FLOW_ODB) PROJECT_ROOT=$(CURDIR) \
+		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_func.log flow/check_constraints.tcl
+	MODE=shift FLOW_ODB=$(FLOW_ODB) PROJECT_ROOT=$(CURDIR) \
+		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_shift.log flow/check_constraints.tcl
+
+check-floorplan:
+	mkdir -p $(FLOW_LOGS)
+	FLOW_ODB=$(PLACED_ODB) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# LAYOUT PICTURE
+layout-image:
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+		$(FLOW_OPENROAD) flow/image.tcl
