@@ -449,10 +449,10 @@ A lane fills its bank (512 beats), waits for its descriptor and for the
 last packet of its own previous segment to leave, codes, flushes, and
 releases its bank as soon as coding ends. The next fill can therefore overlap the flush and
 the packets of the previous segment. Coding a segment of *P* planes takes
-``1024 P`` pair cycles, plus one cycle for each pad and for each cycle
-that a full reorder buffer holds a pair. Neither occurs on data whose
-budget does not truncate it and whose stream is taken at the rate it is
-made, so such a segment codes in exactly ``1024 P`` cycles.
+``1024 P`` pair cycles, plus two cycles for each pad, one for each extra
+bin of a pair that gives one coder more than 8 bits, one for each cycle that
+a full reorder buffer holds a pair, and a few cycles of pipeline fill. On wavelet data whose stream is taken
+at the rate it is made these add about 30 cycles to a 12-plane segment.
 
 Only a segment that codes no plane skips the budget check, so it reports
 CAUSE 0 whatever its budget.
@@ -516,3 +516,42 @@ and each idle bin coder. A lane's gate is open while it is filled, coding,
 flushing or has words left to send. A bin coder's gate opens on a bin, a pad
 or a flush. The SRAMs are clocked from the ungated branch, with MEN as their
 enable.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle sized for 53% utilization, counted as cells and
+macros over the core area on the scan-replaced netlist at global placement,
+before the clock tree and repair. Counting before scan replacement would read
+about 3 points low on the placed design.
+
+==================================================  ============
+quantity (three lanes, first count)                 area (um2)
+==================================================  ============
+standard cells after synthesis, buffers removed     701,679
+scan replacement, 6,952 flops x (63.504 - 48.989)   100,910
+three banks, three reorder buffers, one table       788,596
+port buffers                                        1,459
+total                                               1,592,644
+==================================================  ============
+
+1,592,644 um2 / 0.53 is 3.005 mm2, which at 1.4:1 and on the 0.48 um site
+and 3.78 um row grid gives a core of 2049.12 x 1466.64 um.
+
+- A south band 160 um tall holds the descriptor table (pins facing north),
+  the scheduler, cfg_regs, the reset synchronizers and the clock entry.
+- Above it, three lane strips of 435.5 um, lane 0 at the south. Each strip
+  has its bank at the west end and its reorder buffer at the east end, both
+  along the strip's north side in R0, with their pins facing south to the
+  lane logic.
+- An 80 um channel along the west edge holds ingest and its fan-out to the
+  banks, and one along the east edge the merger.
+- Macros keep a halo of 30 um. Lane logic is kept in its strip by a placement
+  region, which also holds the lane's own macros so that the placer never
+  puts cells over them.
+- Placement density is capped at 0.60, so the strips are about half full
+  after repair and leave room for hold buffers at the SRAM inputs and for the
+  ECO revision.
+- Pins follow the data flow: coefficients on the west edge, the compressed
+  stream on the east edge, AXI4-Lite, irq and the test ports on the south
+  edge, clocks at the southwest corner.

@@ -9,13 +9,14 @@ module bin_coder #(
   input  logic        force_step,        // pad or flush step, never with bins
   input  logic [3:0]  bin_select,        // bins of the step that go to this coder
   input  logic [3:0]  bin_lps,
-  input  logic [7:0]  slot_base,         // n before the step
-  input  logic [7:0]  reserve_offsets,   // reservations before bin s in the step, in bits 2s+1:2s
+  input  logic [31:0] slot_choices,      // slot n + k in bits 8k+7:8k
+  input  logic [3:0]  step_reserve,      // bins of the step at which some coder reserves
   output logic [3:0]  reserve,           // bin at which the coder reserves a slot
   output logic        complete,          // the current word completes in this step
   output logic        holds_word,
   output logic        holds_next,
   output logic [7:0]  current_slot,
+  output logic [7:0]  next_slot,
   output logic [7:0]  word_slot,         // the last completed word
   output logic [2:0]  word_bytes,        // its whole bytes in word_data, 4 unless it was padded
   output logic [31:0] word_data,
@@ -52,12 +53,13 @@ module bin_coder #(
   logic [3:0]            start;          // bins that open a source word
   logic [3:0]            emitted [4];    // codeword bits before each bin
   logic                  reserved;
-  logic [1:0]            new_offset;
   logic [7:0]            new_slot;
+  logic [15:0]           short_after;    // entry k: after k more bits the word has fewer than m + 1 free bits
+  logic [15:0]           full_after;     // entry k: k more bits complete the word
   logic [6:0]            tail_valid;
   logic [15:1]           merged;
   logic                  byte_done;
-  logic [5:0]            fill_sum;
+  logic [4:0]            fill_sum;
   logic                  overflow;
   logic                  current_enable;
   logic [3:0]            byte_enable;
@@ -181,29 +183,44 @@ module bin_coder #(
     assign length = 4'(full_run) + ((lps_count == 2'd0) ? 4'd0 : (lps_count == 2'd1) ? LPS_BITS : 4'(2 * RUN_BITS + 2));
   end
 
+  // FILL TESTS
+  // Both tests are worked out from the fill register for every bit count, and the step's counts pick an entry.
+  always_comb
+    for (int bits = 0; bits < 16; bits++) begin
+      short_after[bits] = {1'b0, fill_q} + 6'(bits) >= RESERVE_FILL;
+      full_after[bits] = {1'b0, fill_q} + 6'(bits) >= 6'd32;
+    end
+
   // RESERVATION
   // A source word that starts with fewer than m + 1 free bits reserves the next slot.
+  // The reserve flags leave force_step out, because the interleaver takes them only from a step of bins.
   always_comb begin
+    logic found;
     reserve = '0;
-    reserved = 1'b0;
-    if (!force_step) begin
-      for (int position = 0; position < 4; position++) begin
-        if (start[position] && !reserved && !holds_next_q && (!holds_word_q || {1'b0, fill_q} + {2'b0, emitted[position]} >= RESERVE_FILL)) begin
-          reserve[position] = 1'b1;
-          reserved = 1'b1;
-        end
+    found = 1'b0;
+    for (int position = 0; position < 4; position++) begin
+      if (start[position] && !found && !holds_next_q && (!holds_word_q || short_after[emitted[position]])) begin
+        reserve[position] = 1'b1;
+        found = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    new_offset = '0;
-    for (int position = 0; position < 4; position++)
-      if (reserve[position])
-        new_offset = new_offset | reserve_offsets[2*position +: 2];
-  end
+  assign reserved = !force_step && reserve != '0;
 
-  assign new_slot = slot_base + 8'(new_offset);
+  // The slot is n plus the reservations at earlier bins of the step.
+  always_comb begin
+    logic [1:0] earlier;
+    logic [1:0] offset;
+    earlier = '0;
+    offset = '0;
+    for (int position = 0; position < 4; position++) begin
+      if (reserve[position])
+        offset = offset | earlier;
+      earlier = earlier + 2'(step_reserve[position]);
+    end
+    new_slot = slot_choices[8*offset +: 8];
+  end
 
   // BYTE PACKING
   // A pad closes the open run with the LPS that was never coded, then completes the word with zeros.
@@ -214,8 +231,8 @@ module bin_coder #(
   assign tail_valid = ~(7'h7F >> fill_q[2:0]);
   assign merged = {tail_q & tail_valid, 8'd0} | 15'({step_code, 7'd0} >> fill_q[2:0]);
   assign byte_done = {1'b0, fill_q[2:0]} + step_length >= 4'd8;
-  assign fill_sum = {1'b0, fill_q} + {2'b0, step_length};
-  assign overflow = fill_sum[5];
+  assign fill_sum = fill_q + 5'(step_length);
+  assign overflow = full_after[step_length];
   assign complete = overflow || (force_step && holds_word_q);
 
   always_comb
@@ -243,7 +260,7 @@ module bin_coder #(
       tail_q <= '0;
       run_q <= '0;
     end else begin
-      fill_q <= (complete && !overflow) ? 5'd0 : fill_sum[4:0];
+      fill_q <= (complete && !overflow) ? 5'd0 : fill_sum;
       tail_q <= byte_done ? merged[7:1] : merged[15:9];
       run_q <= force_step ? '0 : run;
       holds_word_q <= complete ? (holds_next_q || reserved) : (holds_word_q || reserved);
@@ -278,6 +295,7 @@ module bin_coder #(
 
   // OUTPUTS
   assign current_slot = current_slot_q;
+  assign next_slot = next_slot_q;
   assign holds_word = holds_word_q;
   assign holds_next = holds_next_q;
   assign word_slot = word_slot_q;

@@ -40,13 +40,69 @@ module interleaver (
     endcase
   endfunction
 
+  function automatic logic [3:0] lowest(input logic [3:0] flags);
+    lowest = flags & (~flags + 4'd1);
+  endfunction
+
+  // A tree of (any, more than one) pairs, which keeps the test four levels deep.
+  function automatic logic single(input logic [15:0] flags);
+    logic [15:0] any;
+    logic [15:0] many;
+    any = flags;
+    many = '0;
+    for (int level = 0; level < 4; level++)
+      for (int index = 0; index < (8 >> level); index++) begin
+        many[index] = many[2*index] || many[2*index+1] || (any[2*index] && any[2*index+1]);
+        any[index] = any[2*index] || any[2*index+1];
+      end
+    single = !many[0];
+  endfunction
+
+  // segment state
   logic [13:0]       reserved_count;     // n
-  logic [14:0]       budget_limit;       // budget_words - 4
   logic              stopped;
   logic              done;
   logic              budget_end;         // coding ended by a budget stop
   logic [3:0]        end_plane;
   logic [10:0]       end_pairs;
+
+  // rules before a pair, registered for the state of this cycle
+  logic              over_budget;        // n + 4 > budget_words
+  logic              span_over;          // span > 188
+  logic              room;               // n + 4 - d <= 256, with d of the cycle before
+  logic              queue_ready;        // at most one word waits to be written
+
+  // skid register, which takes a pair while the step register is busy
+  logic              skid_valid;
+  logic [3:0]        skid_bins;
+  logic [15:0]       skid_coder;
+  logic [3:0]        skid_lps;
+  logic [3:0]        skid_plane;
+  logic [9:0]        skid_index;
+  logic              skid_last;
+  logic              skid_split;
+
+  // step register
+  logic              step_valid;
+  logic              step_fresh;         // no bin of the pair coded yet
+  logic [3:0]        step_rest;          // bins of the pair not yet coded
+  logic [3:0]        step_active;        // bins coded by this cycle's step
+  logic [15:0]       step_coder;
+  logic [3:0]        step_lps;
+  logic [3:0]        step_plane;
+  logic [9:0]        step_index;
+  logic              step_last;
+  logic              take_pair;          // the step register takes the next pair, from the skid register or the input
+  logic [3:0]        new_bins;
+  logic              new_split;
+  logic [3:0]        new_active;
+  logic [15:0]       new_coder;
+  logic [3:0]        new_lps;
+  logic [3:0]        new_plane;
+  logic [9:0]        new_index;
+  logic              new_last;
+  logic [3:0]        later_active;       // the split pair's next bin
+
   logic              force_valid;
   logic [CODERS-1:0] force_target;
   logic [CODERS-1:0] pending;
@@ -54,47 +110,54 @@ module interleaver (
   logic [7:0]        write_address;
   logic [31:0]       write_data;
   logic [13:0]       ready_count;
-  logic              serial_busy;        // a split pair is coded one bin per cycle
-  logic [3:0]        serial_valid;
-  logic [3:0]        serial_lps;
-  logic [3:0]        serial_coder [4];
 
   logic [3:0]        coder_reserve [CODERS];
   logic              coder_complete [CODERS];
   logic              coder_holds_word [CODERS];
   logic              coder_holds_next [CODERS];
   logic [7:0]        coder_current_slot [CODERS];
+  logic [7:0]        coder_next_slot [CODERS];
   logic [7:0]        coder_word_slot [CODERS];
   logic [2:0]        coder_word_bytes [CODERS];
   logic [31:0]       coder_word_data [CODERS];
   logic [6:0]        coder_word_tail [CODERS];
-  logic [3:0]        coder_select [CODERS];
+  logic [3:0]        coder_select [CODERS];   // bins of this cycle's step that go to the coder
   logic [3:0]        coder_lps [CODERS];
-  logic [CODERS-1:0] coder_live;         // bin 0 of the pair goes to this coder
-  logic [CODERS-1:0] coder_copy;         // bin 0 of the split pair's copy goes to this coder
+  logic [3:0]        pair_select [CODERS];
+  logic [3:0]        later_select [CODERS];
   logic [CODERS-1:0] coder_active;
-  logic [1:0]        coder_age [CODERS];
-  logic [CODERS-1:0] coder_over;
+  logic [CODERS-1:0] coder_finish;       // the coder completes a word at this edge
   logic [CODERS-1:0] coder_later;
   logic [CODERS-1:0] coder_filling;
+  logic [2:0]        current_age [CODERS];
+  logic [2:0]        next_age [CODERS];
+  logic [CODERS-1:0] current_near;
+  logic [CODERS-1:0] next_near;
+  logic [CODERS-1:0] coder_over;
+  logic [4:0]        coder_span [CODERS];
 
-  logic              step_go;
   logic              split;
-  logic              over_budget;
-  logic              room;
-  logic              queue_ready;
-  logic              any_over;
+  logic              step_final;
+  logic              rules_clear;
+  logic              step_go;
+  logic              step_done;
   logic              budget_stop;
   logic              pad_request;
   logic              force_apply;
-  logic [7:0]        span_floor;         // n - 192, the oldest slot a word can still hold
-  logic [5:0]        span_floor_next;
+  logic [7:0]        span_floor;         // n - 192, the oldest slot a word can still hold, kept apart from n for its fanout
+  logic [7:0]        floor_next;
+  logic [4:0]        span_floor_high;    // span_floor[7:3] + 1, for window slots past an eight-slot boundary
   logic [3:0]        reserve_at;
-  logic [7:0]        reserve_offsets;
-  logic [2:0]        reservations;
-  logic [3:0]        count_low;
-  logic [10:0]       count_high;
+  logic [4:0]        reservations;       // one-hot count of the step's reservations, 0 to 4
+  logic [4:0]        advance;            // one-hot growth of n at this edge
+  logic [31:0]       slot_choices;
   logic [13:0]       count_next;
+  logic [14:0]       budget_left;        // budget_words - 4 - n
+  logic [13:0]       occupancy;          // n - d
+  logic [4:0]        span_ahead;
+  logic [4:0]        budget_ahead;
+  logic [4:0]        room_ahead;
+  logic [CODERS-1:0] pending_next;
   logic [CODERS-1:0] pad_pick;
   logic [CODERS-1:0] flush_pick;
   logic [CODERS-1:0] write_pick;
@@ -106,17 +169,19 @@ module interleaver (
   logic              ready_step;
 
   // PAIR ADMISSION
-  // Order before each pair: budget check, pad rule, buffer and queue hold.
-  assign over_budget = budget_limit[14] || reserved_count > budget_limit[13:0];
-  assign room = (reserved_count - words_drained) <= BUFFER_LIMIT;
-  assign queue_ready = (pending & (pending - 1'b1)) == '0;
-  assign any_over = |coder_over;
-  assign budget_stop = pair_valid && !stopped && !serial_busy && over_budget;
-  assign pad_request = pair_valid && !stopped && !serial_busy && !over_budget && !force_valid && any_over;
-  assign pair_accept = pair_valid && !stopped && !serial_busy && !over_budget && !force_valid && !any_over && room && queue_ready;
+  // The rules are checked while the pair sits in the step register, and a pair that
+  // arrives while the step waits goes to the skid register. The accept therefore
+  // depends only on registers and pair_valid. Order: budget check, pad rule, holds.
+  assign step_final = (step_rest & ~step_active) == '0;
+  assign rules_clear = !over_budget && !span_over && !force_valid && room;
+  assign step_go = step_valid && queue_ready && (!step_fresh || rules_clear);
+  assign step_done = step_go && step_final;
+  assign budget_stop = step_valid && step_fresh && over_budget;
+  assign pad_request = step_valid && step_fresh && !over_budget && span_over && !force_valid;
   assign force_apply = force_valid && queue_ready;
+  assign pair_accept = pair_valid && !stopped && !skid_valid;
 
-  // STEP BINS
+  // SPLIT TEST
   // A pair that would bring more than eight codeword bits to one coder is coded one bin per cycle.
   always_comb begin
     logic [3:0] coder_of [4];
@@ -146,33 +211,74 @@ module interleaver (
     end
   end
 
-  // Coders work on the bins presented in every cycle, and only a step that goes ahead clocks them.
-  // A split pair is taken without a step and coded from its copy, which keeps the split test off the coders' inputs.
-  assign step_go = serial_busy ? queue_ready : (pair_accept && !split);
-
-  // SPLIT PAIR
-  // The copy shifts its bins in place of bin 0, one per cycle, while the other bins are masked.
+  // SKID REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      serial_busy <= 1'b0;
-      serial_valid <= '0;
-      serial_lps <= '0;
-      for (int position = 0; position < 4; position++)
-        serial_coder[position] <= '0;
-    end else if (serial_busy) begin
-      if (queue_ready) begin
-        serial_busy <= serial_valid[3:1] != '0;
-        serial_valid <= {1'b0, serial_valid[3:1]};
-        serial_lps <= {1'b0, serial_lps[3:1]};
-        for (int position = 0; position < 3; position++)
-          serial_coder[position] <= serial_coder[position+1];
-      end
-    end else if (pair_accept && split) begin
-      serial_busy <= 1'b1;
-      serial_valid <= bin_valid;
-      serial_lps <= bin_lps;
-      for (int position = 0; position < 4; position++)
-        serial_coder[position] <= bin_coder[4*position +: 4];
+      skid_valid <= 1'b0;
+      skid_bins <= '0;
+      skid_coder <= '0;
+      skid_lps <= '0;
+      skid_plane <= '0;
+      skid_index <= '0;
+      skid_last <= 1'b0;
+      skid_split <= 1'b0;
+    end else if (segment_start || budget_stop) begin
+      skid_valid <= 1'b0;
+    end else if (pair_accept && step_valid && !step_done) begin
+      skid_valid <= 1'b1;
+      skid_bins <= bin_valid;
+      skid_coder <= bin_coder;
+      skid_lps <= bin_lps;
+      skid_plane <= pair_plane;
+      skid_index <= pair_index;
+      skid_last <= pair_last;
+      skid_split <= split;
+    end else if (take_pair) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  // STEP REGISTER
+  assign take_pair = (skid_valid || pair_accept) && (!step_valid || step_done);
+  assign new_bins = skid_valid ? skid_bins : bin_valid;
+  assign new_split = skid_valid ? skid_split : split;
+  assign new_active = new_split ? lowest(new_bins) : new_bins;
+  assign new_coder = skid_valid ? skid_coder : bin_coder;
+  assign new_lps = skid_valid ? skid_lps : bin_lps;
+  assign new_plane = skid_valid ? skid_plane : pair_plane;
+  assign new_index = skid_valid ? skid_index : pair_index;
+  assign new_last = skid_valid ? skid_last : pair_last;
+  assign later_active = lowest(step_rest & ~step_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      step_fresh <= 1'b0;
+      step_rest <= '0;
+      step_active <= '0;
+      step_coder <= '0;
+      step_lps <= '0;
+      step_plane <= '0;
+      step_index <= '0;
+      step_last <= 1'b0;
+    end else if (segment_start) begin
+      step_valid <= 1'b0;
+    end else if (take_pair) begin
+      step_valid <= 1'b1;
+      step_fresh <= 1'b1;
+      step_rest <= new_bins;
+      step_active <= new_active;
+      step_coder <= new_coder;
+      step_lps <= new_lps;
+      step_plane <= new_plane;
+      step_index <= new_index;
+      step_last <= new_last;
+    end else if (budget_stop || step_done) begin
+      step_valid <= 1'b0;
+    end else if (step_go) begin
+      step_fresh <= 1'b0;
+      step_rest <= step_rest & ~step_active;
+      step_active <= later_active;
     end
   end
 
@@ -184,80 +290,124 @@ module interleaver (
   end
 
   always_comb begin
-    reservations = '0;
-    for (int position = 0; position < 4; position++) begin
-      reserve_offsets[2*position +: 2] = reservations[1:0];
-      reservations = reservations + 3'(reserve_at[position]);
-    end
+    case (reserve_at)
+      4'b0000:                                     reservations = 5'b00001;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000:          reservations = 5'b00010;
+      4'b0111, 4'b1011, 4'b1101, 4'b1110:          reservations = 5'b01000;
+      4'b1111:                                     reservations = 5'b10000;
+      default:                                     reservations = 5'b00100;
+    endcase
   end
 
-  // The upper bits of n are stepped ahead, so the sum waits only on the low three bits.
-  assign count_low = {1'b0, reserved_count[2:0]} + {1'b0, reservations};
-  assign count_high = reserved_count[13:3] + 11'd1;
-  assign count_next = {count_low[3] ? count_high : reserved_count[13:3], count_low[2:0]};
+  assign advance = step_go ? reservations : 5'b00001;
+
+  // Slots n to n + 3 are ready early, and each coder picks one by the reservations at earlier bins.
+  always_comb
+    for (int offset = 0; offset < 4; offset++)
+      slot_choices[8*offset +: 8] = reserved_count[7:0] + 8'(offset);
+
+  always_comb begin
+    count_next = '0;
+    floor_next = '0;
+    for (int offset = 0; offset < 5; offset++)
+      if (reservations[offset]) begin
+        count_next = count_next | (reserved_count + 14'(offset));
+        floor_next = floor_next | (span_floor + 8'(offset));
+      end
+  end
+
+  assign span_floor_high = span_floor[7:3] + 5'd1;
 
   // BIN CODERS
-  // Each coder takes bin 0 from the pair or from the copy by itself, so the pair's bins reach the coders without a shared select.
   for (genvar coder = 0; coder < CODERS; coder++) begin : gen_coder
-    assign coder_live[coder] = !serial_busy && bin_valid[0] && bin_coder[3:0] == 4'(coder);
-    assign coder_copy[coder] = serial_busy && serial_valid[0] && serial_coder[0] == 4'(coder);
-    assign coder_select[coder][0] = coder_live[coder] || coder_copy[coder];
-    for (genvar position = 1; position < 4; position++) begin : gen_select
-      assign coder_select[coder][position] = !serial_busy && bin_valid[position] && bin_coder[4*position +: 4] == 4'(coder);
-    end
-    assign coder_lps[coder] = {bin_lps[3:1], (coder_live[coder] && bin_lps[0]) || (coder_copy[coder] && serial_lps[0])};
+    // Each coder gets its own copy of its bins and LPS flags, so the step starts without a decode or a wide fanout.
+    // A split pair reloads the copies for each later bin. Both choices are decoded ahead of the late select.
+    always_comb
+      for (int position = 0; position < 4; position++) begin
+        pair_select[coder][position] = new_coder[4*position +: 4] == 4'(coder);
+        later_select[coder][position] = step_coder[4*position +: 4] == 4'(coder);
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        coder_select[coder] <= '0;
+        coder_lps[coder] <= '0;
+      end else if (take_pair) begin
+        coder_select[coder] <= pair_select[coder] & new_active;
+        coder_lps[coder] <= pair_select[coder] & new_lps;
+      end else if (step_go) begin
+        coder_select[coder] <= later_select[coder] & later_active;
+        coder_lps[coder] <= later_select[coder] & step_lps;
+      end
 
     assign coder_active[coder] = (step_go && coder_select[coder] != '0) || (force_apply && force_target[coder]);
+    assign coder_finish[coder] = coder_active[coder] && coder_complete[coder];
 
     bin_coder #(
       .RUN_BITS (run_bits(coder))
     ) u_coder (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .enable          (coder_active[coder]),
-      .force_step      (force_valid && force_target[coder]),
-      .bin_select      (coder_select[coder]),
-      .bin_lps         (coder_lps[coder]),
-      .slot_base       (reserved_count[7:0]),
-      .reserve_offsets (reserve_offsets),
-      .reserve         (coder_reserve[coder]),
-      .complete        (coder_complete[coder]),
-      .holds_word      (coder_holds_word[coder]),
-      .holds_next      (coder_holds_next[coder]),
-      .current_slot    (coder_current_slot[coder]),
-      .word_slot       (coder_word_slot[coder]),
-      .word_bytes      (coder_word_bytes[coder]),
-      .word_data       (coder_word_data[coder]),
-      .word_tail       (coder_word_tail[coder])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .enable       (coder_active[coder]),
+      .force_step   (force_valid && force_target[coder]),
+      .bin_select   (coder_select[coder]),
+      .bin_lps      (coder_lps[coder]),
+      .slot_choices (slot_choices),
+      .step_reserve (reserve_at),
+      .reserve      (coder_reserve[coder]),
+      .complete     (coder_complete[coder]),
+      .holds_word   (coder_holds_word[coder]),
+      .holds_next   (coder_holds_next[coder]),
+      .current_slot (coder_current_slot[coder]),
+      .next_slot    (coder_next_slot[coder]),
+      .word_slot    (coder_word_slot[coder]),
+      .word_bytes   (coder_word_bytes[coder]),
+      .word_data    (coder_word_data[coder]),
+      .word_tail    (coder_word_tail[coder])
     );
 
-    // A current word is at most 192 slots old, so the span exceeds 188 exactly when one lies in the four slots from n - 192.
-    assign coder_over[coder] = coder_holds_word[coder]
-                               && ((coder_current_slot[coder][7:2] == span_floor[7:2] && coder_current_slot[coder][1:0] >= span_floor[1:0])
-                                   || (coder_current_slot[coder][7:2] == span_floor_next && coder_current_slot[coder][1:0] < span_floor[1:0]));
-    assign coder_age[coder] = coder_current_slot[coder][1:0] - span_floor[1:0];
+    // SPAN WINDOW
+    // A word is at most 192 slots old, so only the eight slots from n - 192 can be over 188 after the next step.
+    // Age 0 is the oldest slot.
+    assign current_age[coder] = coder_current_slot[coder][2:0] - span_floor[2:0];
+    assign current_near[coder] = coder_holds_word[coder]
+                                 && ((coder_current_slot[coder][2:0] >= span_floor[2:0]) ? coder_current_slot[coder][7:3] == span_floor[7:3]
+                                                                                        : coder_current_slot[coder][7:3] == span_floor_high);
+    assign next_age[coder] = coder_next_slot[coder][2:0] - span_floor[2:0];
+    assign next_near[coder] = coder_holds_next[coder]
+                              && ((coder_next_slot[coder][2:0] >= span_floor[2:0]) ? coder_next_slot[coder][7:3] == span_floor[7:3]
+                                                                                  : coder_next_slot[coder][7:3] == span_floor_high);
+    assign coder_over[coder] = current_near[coder] && !current_age[coder][2];
+
+    // Entry j is set when the coder's oldest word after this edge is over 188 if n grows by j.
+    always_comb begin
+      logic       near;
+      logic [2:0] age;
+      near = coder_finish[coder] ? next_near[coder] : current_near[coder];
+      age = coder_finish[coder] ? next_age[coder] : current_age[coder];
+      for (int growth = 0; growth < 5; growth++)
+        coder_span[coder][growth] = near && 4'(age) <= 4'(growth + 3);
+    end
+
     assign coder_later[coder] = (force_apply && force_target[coder]) ? coder_holds_next[coder] : coder_holds_word[coder];
     assign coder_filling[coder] = coder_holds_word[coder] && coder_current_slot[coder] == ready_count[7:0];
   end
 
   // PAD CHOICE
-  assign span_floor = {reserved_count[7:6] + 2'd1, reserved_count[5:0]};
-  assign span_floor_next = span_floor[7:2] + 6'd1;
-
   always_comb begin
     logic [3:0] present;
     logic [1:0] oldest;
     present = '0;
     for (int coder = 0; coder < CODERS; coder++)
       if (coder_over[coder])
-        present[coder_age[coder]] = 1'b1;
+        present[current_age[coder][1:0]] = 1'b1;
     oldest = 2'd3;
     for (int age = 3; age >= 0; age--)
       if (present[age])
         oldest = 2'(age);
     for (int coder = 0; coder < CODERS; coder++)
-      pad_pick[coder] = coder_over[coder] && coder_age[coder] == oldest;
+      pad_pick[coder] = coder_over[coder] && current_age[coder][1:0] == oldest;
   end
 
   // FLUSH CHOICE
@@ -270,7 +420,7 @@ module interleaver (
       force_target <= '0;
     end else if (segment_start) begin
       force_valid <= 1'b0;
-    end else if (stopped && !serial_busy) begin
+    end else if (stopped) begin
       if (!force_valid || queue_ready) begin
         force_valid <= coder_later != '0;
         force_target <= flush_pick;
@@ -283,42 +433,78 @@ module interleaver (
     end
   end
 
+  // RULES FOR THE NEXT CYCLE
+  // Each rule is worked out for every growth of n that the step can bring, and the
+  // step's reservations pick one at the end.
+  assign budget_left = {1'b0, budget_words} - 15'd4 - {1'b0, reserved_count};
+  assign occupancy = reserved_count - words_drained;
+
+  always_comb begin
+    span_ahead = '0;
+    for (int coder = 0; coder < CODERS; coder++)
+      span_ahead = span_ahead | coder_span[coder];
+  end
+
+  always_comb
+    for (int growth = 0; growth < 5; growth++) begin
+      budget_ahead[growth] = budget_left[14] || budget_left[13:0] < 14'(growth);
+      room_ahead[growth] = occupancy <= BUFFER_LIMIT - 14'(growth);
+    end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_budget <= 1'b0;
+      span_over <= 1'b0;
+      room <= 1'b1;
+      queue_ready <= 1'b1;
+    end else if (segment_start) begin
+      over_budget <= budget_words < 14'd4;
+      span_over <= 1'b0;
+      room <= 1'b1;
+      queue_ready <= single(pending_next);
+    end else begin
+      over_budget <= (advance & budget_ahead) != '0;
+      room <= (advance & room_ahead) != '0;
+      span_over <= (advance & span_ahead) != '0;
+      queue_ready <= single(pending_next);
+    end
+  end
+
   // SEGMENT STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_count <= '0;
-      budget_limit <= '0;
+      span_floor <= 8'd64;
       stopped <= 1'b0;
       done <= 1'b0;
       budget_end <= 1'b0;
       end_plane <= '0;
       end_pairs <= '0;
+    end else if (segment_start) begin
+      reserved_count <= '0;
+      span_floor <= 8'd64;
+      stopped <= 1'b0;
+      done <= 1'b0;
     end else begin
-      budget_limit <= {1'b0, budget_words} - 15'd4;
-      if (segment_start) begin
-        reserved_count <= '0;
-        stopped <= 1'b0;
-        done <= 1'b0;
-      end else begin
-        if (step_go)
-          reserved_count <= count_next;
-        if (budget_stop || (pair_accept && pair_last))
-          stopped <= 1'b1;
-
-        // Where coding ends is taken from the pair while it waits, so the admission path does not reach these registers.
-        if (pair_valid && !stopped && !serial_busy && (over_budget || pair_last)) begin
-          budget_end <= over_budget;
-          end_plane <= pair_plane;
-          end_pairs <= {1'b0, pair_index} + 11'(!over_budget);
-        end
-        done <= stopped && !serial_busy && ready_count == reserved_count;
+      if (step_go) begin
+        reserved_count <= count_next;
+        span_floor <= floor_next;
       end
+      if (budget_stop || (step_done && step_last))
+        stopped <= 1'b1;
+      if (step_valid && step_fresh && (over_budget || step_last)) begin
+        budget_end <= over_budget;
+        end_plane <= step_plane;
+        end_pairs <= {1'b0, step_index} + 11'(!over_budget);
+      end
+      done <= stopped && ready_count == reserved_count;
     end
   end
 
   // WRITE QUEUE
-  // Every coder keeps its complete word until it is written, and a pair waits while more than one word waits.
+  // Every coder keeps its complete word until it is written, and a step waits while more than one word waits.
   assign write_pick = pending & (~pending + 1'b1);
+  assign pending_next = (pending & ~write_pick) | coder_finish;
 
   always_comb begin
     pick_slot = '0;
@@ -348,8 +534,7 @@ module interleaver (
       write_address <= '0;
       write_data <= '0;
     end else begin
-      for (int coder = 0; coder < CODERS; coder++)
-        pending[coder] <= (pending[coder] && !write_pick[coder]) || (coder_active[coder] && coder_complete[coder]);
+      pending <= pending_next;
       write_valid <= pending != '0;
       write_address <= pick_slot;
       write_data <= padded_data;
