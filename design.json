@@ -61,6 +61,7 @@
       "+test=stalls +seed=1",
       "+test=backpressure",
       "+test=interleave",
+      "+test=skew",
       "+test=drops",
       "+test=runstate",
       "+test=core_reset",

@@ -4,7 +4,9 @@ import argparse
 import random
 import sys
 import time
+from collections import Counter
 from dataclasses import dataclass
+from itertools import accumulate
 from pathlib import Path
 
 import cowbird_model as model
@@ -199,6 +201,237 @@ def interleave_case():
     raise CaseError("no seed gives the order of DR-1 and three reservations in a pair")
 
 
+# Each row of a stripe has its own density of ones, so neighbouring contexts settle in different states.
+def row_words(rng, top, densities, negative):
+    words = []
+    for _ in range(model.SEGMENT_BEATS):
+        word = 0
+        for row in range(4):
+            magnitude = 0
+            for plane in range(top + 1):
+                if rng.random() < densities[row]:
+                    magnitude |= 1 << plane
+            sign = int(magnitude != 0 and rng.random() < negative)
+            word |= ((sign << 15) | magnitude) << (16 * row)
+        words.append(word)
+    words[rng.randrange(model.SEGMENT_BEATS)] |= 1 << top
+    return words
+
+
+def coder_items(code):
+    # Run counter bits, LPS and full runs by coder and bin position, and pairs that bring one
+    # coder more than eight codeword bits, by m and by whether the first of its bins is an LPS.
+    items = set()
+    runs = [0] * 16
+    for trace in code.pair_trace:
+        lengths = Counter()
+        first_lps = {}
+        positions = {}
+        for position in range(4):
+            if not trace.valid[position]:
+                continue
+            coder = trace.coder[position]
+            bits = model.RUN_BITS[coder]
+            first_lps.setdefault(coder, trace.lps[position])
+            positions.setdefault(coder, []).append(position)
+            if trace.lps[position]:
+                items.add(("lps", coder, position))
+                lengths[coder] += bits + 1
+                runs[coder] = 0
+                continue
+            runs[coder] += 1
+            if runs[coder] == 1 << bits:
+                items.add(("full", coder, position))
+                lengths[coder] += 1
+                runs[coder] = 0
+            else:
+                items |= {("run", coder, position, bit, (runs[coder] >> bit) & 1) for bit in range(bits)}
+        for coder in lengths:
+            if lengths[coder] > 8:
+                items.add(("split", model.RUN_BITS[coder], first_lps[coder]))
+                items.add(("split", model.RUN_BITS[coder], first_lps[coder], tuple(positions[coder])))
+
+    # reservations behind an odd number of others in the same pair
+    ranks = Counter()
+    for event in code.events:
+        if event.kind == "reserve" and event.position >= 0:
+            key = (event.plane, event.pair)
+            if ranks[key] % 2:
+                items.add(("odd", event.coder, event.position))
+            ranks[key] += 1
+    return items
+
+
+def wanted_items():
+    items = {("split", 2, 1), ("split", 3, 0), ("split", 4, 1), ("split", 5, 1)}
+    for coder, bits in enumerate(model.RUN_BITS):
+        items |= {("odd", coder, position) for position in (1, 2, 3)}
+        for position in range(4):
+            items.add(("lps", coder, position))
+            if bits:
+                items.add(("full", coder, position))
+            for bit in range(bits):
+                values = {(run >> bit) & 1 for run in range(1, 1 << bits)}
+                items |= {("run", coder, position, bit, value) for value in values}
+    return items
+
+
+def skew_candidate(rng):
+    negative = rng.choice((0.0, 0.03, 0.1, 0.5, 0.9, 0.97, 1.0))
+    top = rng.randrange(3, 8)
+    if rng.randrange(2):
+        densities = [rng.choice((0.0, 0.02, 0.03, 0.05, 0.07, 0.1, 0.15, 0.25, 0.5, 0.9, 1.0)) for _ in range(4)]
+        last_plane = top - rng.choice((0, 0, 1, 1, 2))
+    else:
+        # Dense upper rows keep their contexts low, while the sparse lower rows take the
+        # high coders first, often in a pair where an upper bin has just reserved.
+        upper = rng.choice((0.3, 0.5, 0.7, 0.9))
+        lower = rng.choice((0.0, 0.005, 0.01, 0.02, 0.04))
+        densities = [upper, lower, upper, lower]
+        last_plane = top
+    return row_words(rng, top, densities, negative), last_plane
+
+
+# Bin positions of a pair that go to one m = 3 coder, and the plane densities that put
+# those bins near such a coder
+NINE_BIT_PAIRS = {
+    (0, 1, 2): (0.85, 0.88, 0.9, 0.92),
+    (0, 2, 3): (0.05, 0.08, 0.1, 0.15),
+    (1, 2, 3): (0.05, 0.08, 0.1, 0.15),
+}
+
+
+def nine_bit_pair(positions, densities):
+    # A pair brings an m = 3 coder nine bits when its first bin there ends a full run and two
+    # more are LPS. The search looks for a pair whose bins at the three positions go to one such
+    # coder, the first ending a run, and turns the other two into LPS bins by changing the
+    # lower magnitude or a sign. The coder must hold seven bits of a byte before the pair, so
+    # the nine bits finish two bytes at once.
+    first, second, third = positions
+    for seed in range(8808, 8808 + 400):
+        rng = random.Random(seed)
+        top = rng.randrange(3, 8)
+        words = row_words(rng, top, [rng.choice(densities)] * 4, rng.choice((0.06, 0.08, 0.1, 0.9, 0.92)))
+        code = model.encode_segment(words, FULL_BUDGET, top)
+        if code.pads:
+            continue
+        runs = [0] * 16
+        fills = [0] * 16
+        for trace in code.pair_trace:
+            run_before = list(runs)
+            fill_before = list(fills)
+            for position in range(4):
+                if trace.valid[position]:
+                    coder = trace.coder[position]
+                    bits = model.RUN_BITS[coder]
+                    runs[coder] += 1
+                    if trace.lps[position] or runs[coder] == 1 << bits:
+                        fills[coder] = (fills[coder] + (bits + 1 if trace.lps[position] else 1)) % 32
+                        runs[coder] = 0
+            coder = trace.coder[first]
+            if (not all(trace.valid[position] and trace.coder[position] == coder and not trace.lps[position]
+                        for position in (first, second))
+                    or model.RUN_BITS[coder] != 3 or run_before[coder] != 7 or fill_before[coder] not in (7, 15, 23)
+                    or any(trace.valid[position] and trace.coder[position] == coder for position in range(first))):
+                continue
+
+            # The lower sign is tried both ways, because its context follows the upper sign.
+            for lower_sign in (0, 1):
+                magnitudes, signs = model.split_coefficients(words)
+                upper, lower = 2 * trace.pair, 2 * trace.pair + 1
+                if second == 1:
+                    signs[upper] ^= 1
+                if 2 in (second, third):
+                    magnitudes[lower] ^= 1 << top
+                if third == 3:
+                    signs[lower] = lower_sign
+                trial = model.join_coefficients(magnitudes, signs)
+                if ("split", 3, 0, positions) in coder_items(model.encode_segment(trial, FULL_BUDGET, top)):
+                    return trial, top
+    raise CaseError(f"no seed gives nine bits for an m = 3 coder at bins {positions}")
+
+
+SKEW_COPIES = 3            # consecutive copies go to different lanes
+SKEW_CANDIDATES = 600
+SKEW_BUDGETS = (24, 61, 126, 251)   # words, first of four consecutive budgets
+
+
+def skew_case():
+    # Short sparse segments, chosen so that every coder sees long runs and an LPS at every bin
+    # position, and reserves a slot behind another reservation of the same pair.
+    candidates = []
+    for seed in range(7707, 7707 + SKEW_CANDIDATES):
+        words, last_plane = skew_candidate(random.Random(seed))
+        code = model.encode_segment(words, FULL_BUDGET, last_plane)
+        candidates.append((words, last_plane, code.top - last_plane + 1, coder_items(code)))
+
+    nine_bit_patterns = [nine_bit_pair(positions, densities) for positions, densities in NINE_BIT_PAIRS.items()]
+    covered = set()
+    for words, last_plane in nine_bit_patterns:
+        covered |= coder_items(model.encode_segment(words, FULL_BUDGET, last_plane))
+    patterns = []
+
+    # greedy cover, counting new items per coded plane with one plane's worth for the fill
+    wanted = wanted_items()
+    while not wanted <= covered:
+        words, last_plane, _, items = max(candidates, key=lambda c: len((c[3] - covered) & wanted) / (c[2] + 1))
+        if not (items - covered) & wanted:
+            missing = sorted(wanted - covered)
+            raise CaseError(f"no candidate shows {len(missing)} coder items, for example {missing[:4]}")
+        covered |= items
+        patterns.append((words, last_plane))
+
+    # The nine-bit pairs come last, when every coder of every lane has filled earlier words,
+    # so a byte that a lane leaves out cannot read as zero by chance.
+    patterns += nine_bit_patterns
+
+    segments = []
+
+    def add(beats, budget, last_plane):
+        segments.append(Segment(beats, region_word(len(segments)), budget, last_plane))
+
+    for words, last_plane in patterns:
+        for _ in range(SKEW_COPIES):
+            add(good_beats(words), FULL_BUDGET, last_plane)
+
+    # Full-range words, with every bit of beat 1 set. Four segments of two planes keep three
+    # lanes busy, so at least the last one waits for a lane with beat 1 in the skid buffer.
+    rng = random.Random(7708)
+    words = [rng.getrandbits(64) for _ in range(model.SEGMENT_BEATS)]
+    words[1] = (1 << 64) - 1
+    for _ in range(4):
+        add(good_beats(words), FULL_BUDGET, 13)
+
+    # Consecutive budgets on one segment, with the stop exactly where n first exceeds the limit,
+    # so every lane meets the limit with both parities of n.
+    words = uniform_words(rng, 7)
+    code = checked_code(words, FULL_BUDGET, 0)
+    reservations = Counter((event.plane, event.pair) for event in code.events if event.kind == "reserve")
+    reached = set(accumulate((reservations[(trace.plane, trace.pair)] for trace in code.pair_trace), initial=0))
+    for first in SKEW_BUDGETS:
+        budget_words = first
+        while not all(words_limit - 3 in reached for words_limit in range(budget_words, budget_words + 4)):
+            budget_words += 2
+            if budget_words > first + 64:
+                raise CaseError(f"no four consecutive budgets from {first} words stop at the limit")
+        for words_limit in range(budget_words, budget_words + 4):
+            budget = 4 * words_limit + rng.randrange(4)
+            if len(checked_code(words, budget, 0).payload) != words_limit - 3:
+                raise CaseError(f"budget {budget} does not stop where n first exceeds the limit")
+            add(good_beats(words), budget, 0)
+
+        # Segments of one to three beats end before their descriptor can arrive. Segments that
+        # code no plane come before each two of them, so they reach lanes that have finished.
+        if first == SKEW_BUDGETS[0]:
+            for length in (0, 0, 0, 1, 2, 0, 0, 3, 1):
+                if length:
+                    beats = [(0, rng.getrandbits(64)) for _ in range(length - 1)] + [(1, rng.getrandbits(64))]
+                else:
+                    beats = good_beats([rng.getrandbits(64) for _ in range(model.SEGMENT_BEATS)])
+                add(beats, FULL_BUDGET, model.NO_PLANE)
+    return segments
+
+
 CASES = {
     "workload": workload_case,
     "mixed": mixed_case,
@@ -206,6 +439,7 @@ CASES = {
     "pad": pad_case,
     "short": short_case,
     "interleave": interleave_case,
+    "skew": skew_case,
 }
 
 

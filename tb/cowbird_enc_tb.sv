@@ -3,10 +3,11 @@ module cowbird_enc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int BEAT_DEPTH = 32768;
+  localparam int BEAT_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 65536;
   localparam int SEGMENT_LIMIT = 128;
   localparam int AXIL_TIMEOUT = 2000;  // cfg_clk cycles
+  localparam real LANE_SEGMENT_LIMIT = 13000.0;  // core cycles of one lane for a 12-plane segment
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -427,6 +428,7 @@ module cowbird_enc_tb;
   // AXI4-LITE MASTER
   bit axil_busy = 1'b0;
   int response_gap_percent = 0;
+  int response_hold = 0;  // cfg_clk cycles that a response waits before its ready rises
   int core_writes = 0;  // core-domain accesses answered outside a reset
   int core_reads = 0;
   int cfg_reset_ticks = 0;
@@ -454,6 +456,7 @@ module cowbird_enc_tb;
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                             output logic [1:0] response, output bit abandoned);
     int waited = 0;
+    int valid_ticks = 0;
     bit seen = 1'b0;
     logic [1:0] seen_response = '0;
 
@@ -489,7 +492,8 @@ module cowbird_enc_tb;
         return;
       end
       if (seen && (!s_axil_bvalid || s_axil_bresp !== seen_response)) fail("bvalid or bresp changed before the response was taken");
-      s_axil_bready = response_ready();
+      if (s_axil_bvalid) valid_ticks++;
+      s_axil_bready = valid_ticks > response_hold && response_ready();
       if (s_axil_bvalid && s_axil_bready) break;
       seen = s_axil_bvalid;
       seen_response = s_axil_bresp;
@@ -508,6 +512,7 @@ module cowbird_enc_tb;
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                            output bit abandoned);
     int waited = 0;
+    int valid_ticks = 0;
     bit seen = 1'b0;
     logic [33:0] seen_response = '0;
 
@@ -539,7 +544,8 @@ module cowbird_enc_tb;
         return;
       end
       if (seen && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== seen_response)) fail("rvalid, rresp or rdata changed before the response was taken");
-      s_axil_rready = response_ready();
+      if (s_axil_rvalid) valid_ticks++;
+      s_axil_rready = valid_ticks > response_hold && response_ready();
       if (s_axil_rvalid && s_axil_rready) break;
       seen = s_axil_rvalid;
       seen_response = {s_axil_rresp, s_axil_rdata};
@@ -729,6 +735,10 @@ module cowbird_enc_tb;
     $display("FIGURE lanes %0d", info[3:0]);
     $display("FIGURE steady_start_ns %.3f", finish_time[3]);
     $display("FIGURE steady_end_ns %.3f", finish_time[15]);
+
+    // one lane's cycles per segment
+    if (mean * real'(info[3:0]) > LANE_SEGMENT_LIMIT)
+      fail($sformatf("a segment takes %.1f cycles of one lane, over the %.0f allowed", mean * real'(info[3:0]), LANE_SEGMENT_LIMIT));
   endtask
 
   task automatic test_stalls();
@@ -816,7 +826,9 @@ module cowbird_enc_tb;
     if (lanes[3:0] != 4'd4 && lanes[3:0] != 4'd3) fail($sformatf("INFO LANES is %0d", lanes[3:0]));
     if (irq !== 1'b0) fail("irq is high after reset");
 
+    // Responses wait a few cycles here, so each one must hold its code until it is taken.
     stage = "address decode";
+    response_hold = 3;
     foreach (unmapped[i]) begin
       read_register(unmapped[i], DECERR, data);
       write_register(unmapped[i], 32'h0000_0001, DECERR);
@@ -828,6 +840,7 @@ module cowbird_enc_tb;
     write_register(IRQ_ENABLE + 12'd3, 32'h1, OKAY);
     expect_register(IRQ_ENABLE + 12'd2, 32'h1, 32'h1);
     write_register(IRQ_ENABLE, 32'h0, OKAY);
+    response_hold = 0;
 
     stage = "start refused";
     write_register(CONTROL, 32'd0, SLVERR);
@@ -1025,6 +1038,7 @@ module cowbird_enc_tb;
     if (cut_response !== SLVERR) fail($sformatf("a read waiting for the core when it reset answered %s", response_name(cut_response)));
 
     stage = "accesses in core reset";
+    response_hold = 3;
     read_register(STATUS, SLVERR, data);
     read_register(TABLE, SLVERR, data);
     read_register(12'h014, SLVERR, data);
@@ -1035,6 +1049,7 @@ module cowbird_enc_tb;
     expect_register(IRQ_ENABLE, 32'h1, 32'h0);
     write_register(IRQ_ENABLE, 32'h1, OKAY);
     expect_register(IRQ_ENABLE, 32'h1, 32'h1);
+    response_hold = 0;
     core_cycles(8);
 
     // The access is offered on the first cfg_clk edge after the release.
@@ -1134,6 +1149,7 @@ module cowbird_enc_tb;
       "stalls": case_name = "short";
       "backpressure": case_name = "pad";
       "interleave": case_name = "interleave";
+      "skew": case_name = "skew";
       "drops": case_name = "drops";
       "runstate": case_name = "short";
       "core_reset": case_name = "short";
@@ -1152,6 +1168,10 @@ module cowbird_enc_tb;
       "runstate": test_runstate();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
+      "skew": begin
+        cycle_limit = 150000;
+        test_stream();
+      end
       default: test_stream();
     endcase
 
