@@ -19,7 +19,7 @@ and each finding names the test or run that covers it.
      - high
      - Coder 4 has 30 of 32 bits of its word used. Its source word starts at cycle t and its 5-bit codeword exists at t+2. Coder 9 takes slot 18 at t+1, coder 4 opens slot 19 at t+2. The decoder reads coder 9's word for coder 4's codeword.
      - A coder reserves a slot at the first bin of a source word when its free bits are fewer than its longest codeword, and the decoder asks for a word under the same test (plan, Slot reservation).
-     - Every bench run, whose streams match the model's, which decodes them; run ``test=interleave`` on a segment built to hit this order.
+     - Every bench run, whose streams match the model's, which decodes them; run ``test=interleave`` on a segment built to hit this order, and ``test=skew`` with reservations behind others in a pair on every coder.
    * - DR-2
      - high
      - Four descriptors, segment 1 ends with tlast on beat 300 and is dropped. Later segments use the wrong descriptors, only three finish, and the interrupt never comes.
