@@ -39,8 +39,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Core of 1.4:1, sized for 53% of cells, scan flops and macros at placement
-export CORE_AREA = 10.08 11.34 2059.20 1477.98
-export DIE_AREA = 0 0 2069.28 1489.32
+export CORE_AREA = 10.08 11.34 2132.16 1527.12
+export DIE_AREA = 0 0 2142.24 1538.46
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -56,7 +56,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/release_regions.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legal_repair.tcl
 export PLACE_DENSITY = 0.60
 # Timing-driven placement stays off. Keeping its buffers raised utilization
 # here to 57.4%, and discarding them made placement six times slower for

@@ -16,6 +16,13 @@ three-lanes            6330d46     3      detailed place   -7.05     -6,152    -
 timing-driven          6330d46     3      detailed place   -2.22     -496      n/a     n/a       n/a               57.4% at global placement, rejected
                                                                                                                    (timing-driven.rst)
 timing-virtual         6330d46     3      detailed place   -5.94     -5,165    n/a     n/a       n/a               placement 12 min, rejected (timing-driven.rst)
+place-repair           1197bdf     3      detailed place   -2.11     -881      -0.62   n/a       54,225 placed     setup repair at placement (place-repair.rst)
+accept-ahead           809f10e     3      detailed place   -0.67     -9.4      -0.62   n/a       66,434 placed     56.80% at global placement (accept-ahead.rst)
+core-resized           809f10e     3      detailed place   -0.44     -2.5      -0.62   n/a       66,049 placed     core 2122 x 1516 um, 53.07% (accept-ahead.rst)
+legal-repair           809f10e     3      detailed place   -0.33     -4.0      -0.62   n/a       66,121 placed     buffers after legalization, rejected
+                                                                                                                   (legal-repair.rst)
+legal-sizing           809f10e     3      detailed place   +0.05     0         -0.62   n/a       66,049 placed     sizing after legalization, detailed-place
+                                                                                                                   step rerun (legal-repair.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner before any hold repair. No

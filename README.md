@@ -44,10 +44,10 @@ Open (each is in signoff/pending where `signoff` judges it):
 ## Test command
 
 ```
-bash .ci/run
+make ci
 ```
 
-This installs what is missing, then runs `make ci`: the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan check.
+This runs the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan check. `.ci/run` installs what is missing and then runs this command.
 
 ## Tools
 
