@@ -526,21 +526,23 @@ before the clock tree and repair. Counting before scan replacement would read
 about 3 points low on the placed design.
 
 ==================================================  ============
-quantity (three lanes, first count)                 area (um2)
+quantity (three lanes, count of commit 809f10e)      area (um2)
 ==================================================  ============
-standard cells after synthesis, buffers removed     701,679
-scan replacement, 6,952 flops x (63.504 - 48.989)   100,910
+standard cells at global placement, scan flops in   918,487
 three banks, three reorder buffers, one table       788,596
-port buffers                                        1,459
-total                                               1,592,644
+total                                               1,707,083
 ==================================================  ============
 
-1,592,644 um2 / 0.53 is 3.005 mm2, which at 1.4:1 and on the 0.48 um site
-and 3.78 um row grid gives a core of 2049.12 x 1466.64 um.
+1,707,083 um2 / 0.53 is 3.221 mm2. At 1.4:1 that is a height of 1,516.8 um,
+which on the grid becomes 401 rows of 3.78 um (1,515.78 um) and 4,421 sites
+of 0.48 um (2,122.08 um). The first count, before the interleaver's accept
+tests were registered, gave 1,592,644 um2 and a core of 2,049.12 x
+1,466.64 um. The core follows the count whenever the floorplan check sees
+utilization drift by more than a point.
 
 - A south band 160 um tall holds the descriptor table (pins facing north),
   the scheduler, cfg_regs, the reset synchronizers and the clock entry.
-- Above it, three lane strips of 435.5 um, lane 0 at the south. Each strip
+- Above it, three lane strips of 451.9 um, lane 0 at the south. Each strip
   has its bank at the west end and its reorder buffer at the east end, both
   along the strip's north side in R0, with their pins facing south to the
   lane logic.

@@ -4,42 +4,49 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Placed layout of cowbird_enc](runs/placed.png)
 
-The picture is the placed database of run `three-lanes` (commit 6330d46): the three coefficient banks on the west side and the three reorder buffers on the east side, one lane strip each, lane 0 at the bottom, and the descriptor table in the south band.
+The picture is the placed database of run `legal-sizing` (commit 809f10e): the three coefficient banks on the west side and the three reorder buffers on the east side, one lane strip each with lane 0 at the bottom, and the descriptor table in the south band.
 
 ## Status
 
-The figures below come from commit 6330d46 unless a row says otherwise. The block is **not signed off**: it has been taken through placement only, and placed timing is far from met. What is closed and what is open is listed after the table.
+The figures below come from commit 809f10e (RTL) with the flow of commit 277af82, unless a row says otherwise. The block is **not signed off**. It has been taken through detailed placement only, with the flow's placement estimate of parasitics. No clock tree, routing, GDS or whole `signoff` run exists yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | WNS -7.05 ns after detailed placement, before timing repair | run `three-lanes` |
-| throughput | segment_cycles x lanes at most 13,000 | 4,283.2 x 3 = 12,850 | bench run `test=workload` |
-| size | about 31,500 instances | 47,370 cells at synthesis, three lanes | run `three-lanes` |
+| core_clk | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | func WNS +0.05 ns, TNS 0 after detailed placement (placement estimate, ideal clocks) | run `legal-sizing` |
+| hold | 40 ps uncertainty, fast corner | -0.62 ns before any hold repair | run `legal-sizing` |
+| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench run `test=workload` |
+| size | about 31,500 instances | 59,091 cells at synthesis, 66,049 after placement repair | run `core-resized` |
 | lanes | four planned, three accepted | three | run `first-synthesis` |
-| utilization | 53% on the scan-replaced netlist | 52.99% | floorplan check, run `three-lanes` |
-| aspect | 1.4:1 | 1.397:1 (2049 x 1467 um core) | floorplan check, run `three-lanes` |
-| pin sides | clocks SW, coefficients W, output E, AXI4-Lite S | 231 of 231 on their side | floorplan check, run `three-lanes` |
-| scan | eight chains, balanced within one flop | 8 chains of 869 flops | floorplan check, run `three-lanes` |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5, supply pins on TopMetal1 | floorplan check, run `three-lanes` |
+| utilization | 53% on the scan-replaced netlist at placement | 53.07% | floorplan check, run `core-resized` |
+| aspect | 1.4:1 | 1.400:1 (2122.08 x 1515.78 um core) | floorplan check, run `core-resized` |
+| pin sides | clocks SW, coefficients W, output E, AXI4-Lite S | 231 of 231 on their side | floorplan check, run `core-resized` |
+| scan | eight chains, balanced within one flop | 8 chains of 938 flops | floorplan check, run `core-resized` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, supply pins on TopMetal1 (settings) | floorplan check |
 | insertion delay, skew | at most 2.7 ns and 0.6 ns | not measured, no clock tree yet | |
+| max transition | 1.2 ns | not measured after a tree | |
 | IR drop | 3% per rail | not measured | |
 | hold buffers | under 8% of cell area | not measured | |
-| ECO revision | 60 ps hold uncertainty, 0.8 ns transition | not started | |
+| ECO revision | 60 ps hold uncertainty, 0.8 ns transition, at most 4% of instances | not started | |
 
 Closed:
 
-- The specification (doc/plan.rst), interface (doc/interface.rst) and review table (doc/design_review.rst), including a review of the detailed specification.
-- The bit-exact reference model with its decoder, and the generated test vectors.
-- RTL of every unit at full size, and the self-checking testbench. `signoff run signoff/cowbird_enc.toml --only lock,design,bench` passes (nine runs, 26 s).
-- Coverage passes (90% of lines and branches).
-- Constraints for both modes, and the flow through placement with the floorplan, pin, power-grid and scan hooks. The floorplan check passes.
+- The specification (doc/plan.rst), interface (doc/interface.rst) and review table (doc/design_review.rst), with a second review of the detailed specification.
+- The bit-exact reference model with its decoder, and the generated test vectors (seven cases).
+- RTL of every unit at full size, and the self-checking testbench. `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants` passes: ten bench runs, mutants 27 of 30 and 19 of 20. Coverage also passes (99.8% of lines, 99.2% of branches, commit 1a805e1).
+- Constraints for both modes, and the flow through detailed placement with the floorplan, pin, power-grid, scan and repair hooks. The floorplan check and `signoff run --early` pass on the placed database.
+- Placed func timing at the slow corner within the aim of -0.42 ns (5% of the period).
 
-Open (each is in signoff/pending where `signoff` judges it):
+Open (in signoff/pending):
 
-- Placed timing: WNS -7.05 ns against the aim of -0.42 ns. The accept path of the interleaver is being restructured.
-- Mutants: the bench catches 22 of 30 in the "all" draw, below the bar of 26.
-- Clock tree, routing, GDS and the whole sign-off run, the own scripts for scan shift, four-state reset, insertion delay, IR drop feed points and hold-buffer area, and the ECO revision.
-- The size is about 1.5 times the specification's 31,500 instances even with three lanes. The 16 coders of a lane each hold a 32-bit word, slot numbers and a run counter, which alone is more than the plan's estimate of 140 cells a coder.
+- Clock tree, routing, GDS and the whole sign-off run, the own scripts for scan shift, four-state reset, insertion delay and skew, IR drop at the chip's feed points and hold-buffer area, and the ECO revision.
+- The size is about 1.9 times the specification's 31,500 instances even with three lanes. The 16 coders of a lane each keep a 32-bit word in clock-gated byte registers, two slot numbers, a run counter and registered reservation tests, which alone is several times the plan's estimate of 140 cells a coder. The registered accept tests that closed placement timing added 18% to each lane.
+
+Weaknesses found and not yet fixed:
+
+- m_cmp_tready drives the output register's enable directly, without the skid buffer that the plan asks for on both ready signals. Its timing has slack, but the port does not have a register right behind it.
+- Mutants of the default draw that survive: a lost reset on a lane's status_top (reloaded by every start, so not observable at the ports), two bits of the fill test of coders 11 and 3 (not analysed), and in control logic an inverted bit of the interleaver's queue-ready tree (not analysed). The bars are met, but these have no test yet.
+- The testbench does not see which lane takes a segment, and cannot time a DONE clear against DONE being set in the same cycle.
+- The split of a pair that gives one coder more than 8 bits, and the two cycles a pad takes, were added to the plan after its reviews and have not been reviewed again.
 
 ## Test command
 
