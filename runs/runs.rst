@@ -23,6 +23,8 @@ legal-repair           809f10e     3      detailed place   -0.33     -4.0      -
                                                                                                                    (legal-repair.rst)
 legal-sizing           809f10e     3      detailed place   +0.05     0         -0.62   n/a       66,049 placed     sizing after legalization, detailed-place
                                                                                                                    step rerun (legal-repair.rst)
+detail-place-full      277af82     3      detailed place   +0.05     0         -0.62   n/a       66,049 placed     full make detail-place with the final
+                                                                                                                   settings, repeats legal-sizing
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner before any hold repair. No

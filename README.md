@@ -4,16 +4,16 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Placed layout of cowbird_enc](runs/placed.png)
 
-The picture is the placed database of run `legal-sizing` (commit 809f10e): the three coefficient banks on the west side and the three reorder buffers on the east side, one lane strip each with lane 0 at the bottom, and the descriptor table in the south band.
+The picture is the detailed placement of run `detail-place-full` (commit 277af82): the three coefficient banks on the west side and the three reorder buffers on the east side, one lane strip each with lane 0 at the bottom, and the descriptor table in the south band.
 
 ## Status
 
-The figures below come from commit 809f10e (RTL) with the flow of commit 277af82, unless a row says otherwise. The block is **not signed off**. It has been taken through detailed placement only, with the flow's placement estimate of parasitics. No clock tree, routing, GDS or whole `signoff` run exists yet.
+The figures below come from commit 277af82 (RTL of 809f10e), unless a row says otherwise. The block is **not signed off**. It has been taken through detailed placement only, with the flow's placement estimate of parasitics. No clock tree, routing, GDS or whole `signoff` run exists yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | func WNS +0.05 ns, TNS 0 after detailed placement (placement estimate, ideal clocks) | run `legal-sizing` |
-| hold | 40 ps uncertainty, fast corner | -0.62 ns before any hold repair | run `legal-sizing` |
+| core_clk | 120 MHz (8.333 ns) at slow, 1.08 V, 125 C | func WNS +0.05 ns, TNS 0 after detailed placement (placement estimate, ideal clocks) | run `detail-place-full` |
+| hold | 40 ps uncertainty, fast corner | -0.62 ns before any hold repair | run `detail-place-full` |
 | throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench run `test=workload` |
 | size | about 31,500 instances | 59,091 cells at synthesis, 66,049 after placement repair | run `core-resized` |
 | lanes | four planned, three accepted | three | run `first-synthesis` |
