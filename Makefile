@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cowbird_enc.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench function ci early check-floorplan signoff clean
+.PHONY: all cases model-test bench function reset-x ci early check-floorplan signoff clean
 
 all: place
 
@@ -23,11 +23,15 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
+# FOUR-STATE RESET CHECK
+reset-x:
+	scripts/reset_x_check.sh
+
 # PHYSICAL FLOW
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-test function place early check-floorplan
+ci: model-test function reset-x place early check-floorplan
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early

@@ -35,10 +35,11 @@ Closed:
 - RTL of every unit at full size, and the self-checking testbench. `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants` passes: ten bench runs, mutants 27 of 30 and 19 of 20. Coverage also passes (99.8% of lines, 99.2% of branches, commit 1a805e1).
 - Constraints for both modes, and the flow through detailed placement with the floorplan, pin, power-grid, scan and repair hooks. The floorplan check and `signoff run --early` pass on the placed database.
 - Placed func timing at the slow corner within the aim of -0.42 ns (5% of the period).
+- The four-state reset check (`make reset-x`, Icarus): no control output is unknown from the fourth cycle of reset through 50 cycles after it. Data outputs are not checked, and only a reset of both domains together is run.
 
 Open (in signoff/pending):
 
-- Clock tree, routing, GDS and the whole sign-off run, the own scripts for scan shift, four-state reset, insertion delay and skew, IR drop at the chip's feed points and hold-buffer area, and the ECO revision.
+- Clock tree, routing, GDS and the whole sign-off run, the own scripts for scan shift, insertion delay and skew, IR drop at the chip's feed points and hold-buffer area, and the ECO revision.
 - The size is about 1.9 times the specification's 31,500 instances even with three lanes. The 16 coders of a lane each keep a 32-bit word in clock-gated byte registers, two slot numbers, a run counter and registered reservation tests, which alone is several times the plan's estimate of 140 cells a coder. The registered accept tests that closed placement timing added 18% to each lane.
 
 Weaknesses found and not yet fixed:
@@ -54,7 +55,7 @@ Weaknesses found and not yet fixed:
 make ci
 ```
 
-This runs the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan check. `.ci/run` installs what is missing and then runs this command.
+This runs the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,mutants`, the four-state reset check, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, and the floorplan check. `.ci/run` installs what is missing and then runs this command.
 
 ## Tools
 
