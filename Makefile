@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/cowbird_enc.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench function reset-x scan-shift own-checks ci early check-floorplan signoff clean
+.PHONY: all cases model-test bench function reset-x scan-shift check-written-sdc own-checks ci early check-floorplan signoff clean
 
 all: place
 
@@ -32,13 +32,19 @@ include flow/flow.mk
 
 # SCAN SHIFT ON THE FINAL NETLIST
 scan-shift:
-	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v
+	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v
+
+# SDC WRITTEN BETWEEN STAGES
+# Every stage reads the SDC that the stage before it wrote: no exception may
+# have lost its objects on the way.
+check-written-sdc:
+	$(PYTHON) scripts/check_written_sdc.py $(sort $(wildcard $(FLOW_RESULTS)/*.sdc $(FINAL_RESULTS)/*.sdc))
 
 # OWN CHECKS ON THE ROUTED DESIGN
-own-checks: check-clock-tree check-hold-buffers check-final-floorplan power-sources scan-shift reset-x
+own-checks: check-clock-tree check-hold-buffers check-final-floorplan power-sources scan-shift reset-x check-written-sdc
 
 # CONTINUOUS INTEGRATION
-ci: model-test function reset-x place early check-floorplan
+ci: model-test function reset-x place check-written-sdc early check-floorplan
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
@@ -46,7 +52,7 @@ early:
 # SIGN-OFF
 # Every own check runs even when sign-off or another check fails, and any
 # failure fails the target.
-signoff: final
+signoff: eco
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -43,11 +43,21 @@ sta::set_preset_clr_arcs_enabled 1
 # gates, which clock only such registers, are therefore false. Clears into
 # the SRAMs, the other domain, the ports and registers without a reset stay
 # timed.
+#
+# The flow reads this file once before it swaps every flop for its scan twin
+# at the floorplan, which gives the registers new pins: an exception made
+# then keeps none of them, and is written out as a false path to every clock
+# gate enable. These exceptions are therefore made only once every register
+# is a scan flop, and the flow reads this file again after the swap
+# (flow/scan_replace.tcl). The final netlist has no other flop.
+set scan_flops_in [expr {[llength [get_cells -quiet -hierarchical \
+    -filter "ref_name =~ sg13g2_dfrbp*"]] == 0}]
 foreach clock {core_clk cfg_clk} {
     set clear_pins {}
     set data_pins {}
+    if {!$scan_flops_in} break
     foreach register [all_registers -clock $clock -edge_triggered] {
-        set clear [get_pins -quiet "[get_full_name $register]/RESET_B"]
+        set clear [get_pins -quiet -of_objects $register -filter "lib_pin_name == RESET_B"]
         if {$clear eq "" || [sta::pin_sim_logic_value $clear] eq "1"} continue
         lappend clear_pins $clear
         foreach pin [get_pins -of_objects $register -filter "direction == input"] {

@@ -4,11 +4,25 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# CLOCK FANOUT AND CLOCK PIN SLEW
+# Sign-off's 150 ps at the typical corner is about 0.22 ns at the slow one;
+# the placement estimate is held to 0.18 ns so that routing has some room.
+source [file join [file dirname [info script]] clock_fanout.tcl]
+clock_fanout_repair 8
+estimate_parasitics -placement
+clock_slew_repair 0.18 sg13g2_buf_8
+
 # TIMING REPAIR
 estimate_parasitics -placement
 set repair_start [clock seconds]
 source [file join [file dirname [info script]] gate_repair.tcl]
 repair_timing_helper
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -sequence sizeup,swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
+        -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
 detailed_placement
 utl::info FLW 943 "Timing repair after the tree took [expr {[clock seconds] - $repair_start}] s."
 utl::info FLW 944 "Placement violations [check_placement -verbose]."

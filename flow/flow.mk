@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: flow-synth flow-floorplan place detail-place cts global-route route check-constraints check-floorplan \
-	check-clock-tree check-hold-buffers check-final-floorplan power-sources layout-image final
+	check-clock-tree check-hold-buffers check-final-floorplan power-sources layout-image final eco
 
 # INPUTS
 # The flow reads a mirror of the sources that rsync updates by content, so a
@@ -20,8 +20,9 @@ MIRROR := $(shell mkdir -p $(FLOW_SOURCES) && rsync -rc --delete rtl constraints
 ifneq ($(MIRROR),ok)
 $(error the flow's source mirror in $(FLOW_SOURCES) could not be updated)
 endif
-LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl cts_repair.tcl gate_repair.tcl grt_setup.tcl)
-FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl $(LATE_HOOKS),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))
+LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl cts_repair.tcl clock_fanout.tcl gate_repair.tcl \
+	grt_setup.tcl grt_repair.tcl)
+FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl %/eco.tcl $(LATE_HOOKS),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))
 
 $(FLOW_WORK)/settings.stamp: $(FLOW_SOURCES)/flow/config.mk
 	rm -rf $(FLOW_RESULTS)
@@ -65,6 +66,28 @@ route: $(FLOW_WORK)/late.stamp
 final: $(FLOW_WORK)/late.stamp
 	$(ORFS) finish
 
+# POST-ROUTE ECO
+# One round of repair on the routed database, timed on the parasitics that
+# sign-off extracts from it (flow/eco.tcl), in a variant of its own whose
+# final report and GDS the flow's own stages write. The ECO database is the
+# one that sign-off and the own checks read.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO_VARIANT)
+ECO_PARASITICS = $(FLOW_WORK)/pre-eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_SOURCES)/flow/eco.tcl $(FLOW_SOURCES)/flow/gate_repair.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=base -j $(THREADS) --out $(ECO_PARASITICS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SOURCES)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
 # CHECKS
 FLOW_ODB ?= $(PLACED_ODB)
 
@@ -80,11 +103,12 @@ check-floorplan:
 	FLOW_ODB=$(PLACED_ODB) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # CHECKS ON THE ROUTED DATABASE
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 
 check-clock-tree:
 	mkdir -p $(FLOW_LOGS)
-	FLOW_ODB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef \
+	FLOW_ODB=$(FINAL_ODB) SPEF=$(FINAL_RESULTS)/6_final.spef \
 		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_clock_tree.log scripts/clock_tree.tcl
 
 check-hold-buffers:
@@ -99,8 +123,8 @@ check-final-floorplan:
 # The feed points follow the grid, which is fixed at floorplan: the committed
 # copy that sign-off reads must equal a fresh one.
 power-sources:
-	openroad -no_splash -python scripts/power_sources.py $(FINAL_ODB) --output $(FLOW_RESULTS)/power_sources.toml
-	cmp $(FLOW_RESULTS)/power_sources.toml signoff/cowbird_enc.sources.toml
+	openroad -no_splash -python scripts/power_sources.py $(FINAL_ODB) --output $(FINAL_RESULTS)/power_sources.toml
+	cmp $(FINAL_RESULTS)/power_sources.toml signoff/cowbird_enc.sources.toml
 
 # LAYOUT PICTURE
 layout-image:

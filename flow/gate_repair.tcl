@@ -3,6 +3,9 @@
 # enable reaches the coder gates through fanout trees of sg13g2_buf_1. Cells
 # on the failing enable paths are sized up one step at a time, worst path
 # first, until the gating checks pass or nothing is left to size.
+# ::gate_repair_estimate names the parasitics estimated again after each
+# round: placement (the default) or global_routing, or none where a SPEF
+# stays annotated. The caller legalizes the resized cells.
 # The kit names each cell by function and drive, so the next drive of the
 # same function is the next larger number on the same stem.
 proc next_size {cell} {
@@ -26,6 +29,9 @@ proc dont_use {cell} {
 
 # Found by cell, because ORFS reads the database hierarchically, where a
 # pattern over flat names matches nothing
+if {![info exists ::gate_repair_estimate]} {
+    set ::gate_repair_estimate placement
+}
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set gate_pins [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
 set sized 0
@@ -48,7 +54,8 @@ for {set round 0} {$round < 40} {incr round} {
         }
     }
     if {![dict size $touched]} break
-    estimate_parasitics -placement
+    if {$::gate_repair_estimate ne "none"} {
+        estimate_parasitics -$::gate_repair_estimate
+    }
 }
-detailed_placement
 utl::info FLW 945 "Gate enable repair sized $sized cells in $round rounds, over [llength $gate_pins] gates."

@@ -1,3 +1,8 @@
+# CLEAR ARCS
+# The SDC enables the timing arcs through the registers' clear pins, which the
+# SDC that the flow writes between stages cannot carry.
+sta::set_preset_clr_arcs_enabled 1
+
 # CLOCK LAYERS
 # The clock is kept off Metal2, which carries the pin escapes of every cell
 # and SRAM, so that the trunk and branches get the lower resistance above.

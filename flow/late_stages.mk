@@ -22,13 +22,17 @@ export SETUP_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 # The main global route may end with congestion, so that its report and
 # guides are written, but the stage still fails when the incremental route
-# that follows finds any overflow. Repair at global routing is skipped in
-# this pass to bound its run time.
+# that follows finds any overflow. Slew, capacitance, setup and hold are
+# repaired on global-route parasitics, which see the detours around the
+# SRAMs that the placement estimate misses (run route-pass2 routed without
+# this repair and sign-off found 7.9 ns of slew on the merger's long nets),
+# and the gate enables are sized after that.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export DETAILED_ROUTE_END_ITERATION = 30
 # Decap cells are left out of the fill: placed after routing, the kit's
 # decaps can break Metal1 spacing beside some cells.

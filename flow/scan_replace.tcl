@@ -32,3 +32,10 @@ foreach inst [$block getInsts] {
     incr count
 }
 utl::info FLW 902 "$count flops replaced by scan flops and enabled from scan_en."
+
+# CONSTRAINTS ON THE SCAN FLOPS
+# The swap gave every register new pins, so the clear exceptions of the SDC,
+# which the first reading left out (constraints/func.sdc), are made now on
+# those pins, and the floorplan's SDC is written with them.
+read_sdc $::env(FLOW_SDC)
+utl::info FLW 903 "Constraints read again after the scan swap: $::env(FLOW_SDC)."

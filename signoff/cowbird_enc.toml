@@ -2,10 +2,16 @@ include = ["signoff/cowbird_enc.limits.toml", "signoff/cowbird_enc.sources.toml"
 design = "design.json"
 patience = 4
 
+# The signed-off layout is the post-route ECO's (flow variant eco); the flow
+# runs the parasitics check with variant=base on the routed database first,
+# so that the ECO is timed on sign-off's own extraction.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/cowbird_enc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cowbird_enc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cowbird_enc/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/cowbird_enc/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cowbird_enc/$variant/6_final.gds"
 
 # MODES
 [[mode]]
