@@ -52,7 +52,7 @@ early:
 # SIGN-OFF
 # Every own check runs even when sign-off or another check fails, and any
 # failure fails the target.
-signoff: eco
+signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -53,7 +53,9 @@ proc eco_report {label} {
 eco_report "Before the ECO"
 
 # CELL RECORD
-# Master and location of every cell before repair, to find what moved.
+# Master and location of every cell before repair, to find what moved. The
+# fill cells go first: fill is placed again at the end.
+remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -61,30 +63,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-remove_fillers
 global_route -start_incremental
 set repair_start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
     -skip_gate_cloning -verbose
-# Chains of new rebuffer cells, each driving only the next, are taken out
-# again (flow/rebuffer_chains.tcl), and their drivers sized instead. Cells
-# that were there before the ECO stay.
-source [file join [file dirname [info script]] rebuffer_chains.tcl]
-set chain {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![string match rebuffer* [file tail [$inst getName]]]} continue
-    set next [rebuffer_single_load $inst]
-    if {$next eq "" || [dict exists $before [$next getName]] \
-            || ![string match rebuffer* [file tail [$next getName]]]} continue
-    lappend chain [$inst getName] [$next getName]
-}
-set chain [lsort -unique $chain]
-if {[llength $chain]} {
-    remove_buffers {*}[lmap name $chain {sta::find_instance $name}]
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
-}
-utl::info FLW 970 "ECO removed [llength $chain] new rebuffer cells that stood in chains."
+# Chains of rebuffer cells are not removed here: remove_buffers with global
+# routes in place crashed in GlobalRouter::removeNet (run grt-repair4).
 set ::gate_repair_estimate none
 source [file join [file dirname [info script]] gate_repair.tcl]
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
@@ -103,8 +88,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# No padding: the routed database has cells that abut (antenna diodes placed
+# at global routing), and a locked cell that breaks the padding stops the
+# placer (DPL-0033 in a trial of this script on the database of run
+# clean-585ef88).
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

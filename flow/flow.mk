@@ -69,8 +69,9 @@ final: $(FLOW_WORK)/late.stamp
 # POST-ROUTE ECO
 # One round of repair on the routed database, timed on the parasitics that
 # sign-off extracts from it (flow/eco.tcl), in a variant of its own whose
-# final report and GDS the flow's own stages write. The ECO database is the
-# one that sign-off and the own checks read.
+# final report and GDS the flow's own stages write. It is not yet part of
+# make signoff, which judges the routed database itself: its one trial had
+# not finished detailed routing when these files were committed.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO_VARIANT)
 ECO_PARASITICS = $(FLOW_WORK)/pre-eco
@@ -103,7 +104,7 @@ check-floorplan:
 	FLOW_ODB=$(PLACED_ODB) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # CHECKS ON THE ROUTED DATABASE
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FLOW_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 
 check-clock-tree:

@@ -1,16 +1,45 @@
-# GATE ENABLE REPAIR ON THE GLOBAL ROUTE
-# The flow's repair at global routing leaves the clock gating checks alone
-# (gate_repair.tcl), so the enables are sized once more on global-route
-# parasitics, legalized, and their nets routed again incrementally.
+# REPAIR ON THE GLOBAL ROUTE
+# Slew, capacitance, setup and hold are repaired on global-route parasitics,
+# which see the detours around the SRAMs that the placement estimate misses
+# (run route-pass2 routed without this repair, and sign-off found 7.9 ns of
+# slew on the merger's long nets). The flow's own repair at this stage ends
+# each round with an incremental route that stops at any overflow; in run
+# grt-repair1 the round after hold repair stopped so (GRT-0232). Here the
+# incremental routes may end with some congestion, which detailed routing
+# resolves, and the overflow is reported.
+proc grt_incremental_end {label} {
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$label.rpt
+    estimate_parasitics -global_routing
+}
+
+# Each repair runs on the global-route estimate, and the incremental route
+# starts after it, in the flow's own order.
+# Slew, capacitance and fanout
+repair_design_helper
 global_route -start_incremental
-set ::gate_repair_estimate global_routing
-estimate_parasitics -global_routing
-source [file join [file dirname [info script]] gate_repair.tcl]
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_gate_repair.rpt
+grt_incremental_end repair_design
+
+# Setup and hold, then the clock gate enables, which repair_timing does not
+# take as endpoints (flow/gate_repair.tcl). Rebuffer chains are not removed
+# here: remove_buffers with global routes in place crashed in
+# GlobalRouter::removeNet (run grt-repair4).
+repair_timing_helper
+set ::gate_repair_estimate global_routing
+source [file join [file dirname [info script]] gate_repair.tcl]
+global_route -start_incremental
+detailed_placement
+grt_incremental_end repair_timing
+
+# ANTENNAS
+# Five rounds, as the flow's own step would run them here
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
 
 # RESULT
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
