@@ -570,6 +570,14 @@ gate's enable, are false, for this reason:
 Clears into the SRAMs, into the other domain, into registers without a
 reset and into the ports stay timed.
 
+The flow reads the SDC once before it swaps every flop for its scan twin,
+which gives the registers new pins. These exceptions are therefore made only
+once every register is a scan flop, and the flow reads the SDC again after
+the swap; scripts/check_written_sdc.py checks the SDC that each stage writes
+for an exception that lost its objects. Until 4dc6caa the floorplan's SDC
+lost them, and the flow read the result as a false path to every clock gate
+enable.
+
 Clocks and modes
 ----------------
 

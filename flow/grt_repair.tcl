@@ -1,5 +1,5 @@
 # REPAIR ON THE GLOBAL ROUTE
-# Slew, capacitance, setup and hold are repaired on global-route parasitics,
+# Slew and capacitance are repaired on global-route parasitics,
 # which see the detours around the SRAMs that the placement estimate misses
 # (run route-pass2 routed without this repair, and sign-off found 7.9 ns of
 # slew on the merger's long nets). The flow's own repair at this stage ends
@@ -21,16 +21,17 @@ global_route -start_incremental
 detailed_placement
 grt_incremental_end repair_design
 
-# Setup and hold, then the clock gate enables, which repair_timing does not
-# take as endpoints (flow/gate_repair.tcl). Rebuffer chains are not removed
-# here: remove_buffers with global routes in place crashed in
-# GlobalRouter::removeNet (run grt-repair4).
-repair_timing_helper
+# Setup and hold are not repaired here. In run grt-repair5 hold repair at
+# this stage filled the dense bins, legalization then moved cells by up to
+# 250 um, the incremental route ended with overflow, and the antenna repair
+# after it did not finish in 50 minutes. The clock gate enables, which
+# repair_timing does not take as endpoints (flow/gate_repair.tcl), are
+# sized, which moves no cell far.
 set ::gate_repair_estimate global_routing
 source [file join [file dirname [info script]] gate_repair.tcl]
 global_route -start_incremental
 detailed_placement
-grt_incremental_end repair_timing
+grt_incremental_end gate_repair
 
 # ANTENNAS
 # Five rounds, as the flow's own step would run them here

@@ -25,9 +25,9 @@ export TNS_END_PERCENT = 100
 # The main global route may end with congestion, so that its report and
 # guides are written, but the stage still fails when the incremental route
 # that follows finds any overflow. The flow's own repair at global routing
-# stays off: flow/grt_repair.tcl repairs slew, capacitance, setup, hold and
-# the gate enables on global-route parasitics instead, with incremental
-# routes that may end with some congestion.
+# stays off: flow/grt_repair.tcl repairs slew, capacitance and the gate
+# enables on global-route parasitics instead, with incremental routes that
+# may end with some congestion.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

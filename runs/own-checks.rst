@@ -42,6 +42,8 @@ resync, abort                             word, a start expected to pass, TAKEN 
                                                                                              descriptor 0)
 regions (scripts/check_floorplan.tcl)     a copy of the placed database with one ingest      one cell lies outside u_ingest, FAIL regions,
                                           cell moved into lane 1's strip                     exit 1
+written SDC (scripts/                     the floorplan SDC that the flow of 585ef88 wrote   FAIL 2_floorplan.sdc: 2 of 4 exceptions lost
+check_written_sdc.py)                     (run clean-585ef88)                                their objects; exit 1
 ========================================  =================================================  ===============================================
 
 The floorplan and constraint checks were run on the build of commit
@@ -53,3 +55,6 @@ session: the trial tree (RTL of 9977f7d) for the clock-tree, hold-buffer,
 floorplan and feed-point checks, the placed and trial-tree netlists for the
 scan shift, and the placed database of dc2f11c for the cleared-register
 check.
+
+The written-SDC check was run on the floorplan SDC of run clean-585ef88
+(fails) and on the SDC files of run grt-repair4 (passes).

@@ -37,6 +37,18 @@ route-pass1            f52e8a9     3      global route     -2.64     -98       +
                                                                                                  tree              total overflow (global-route.rst)
 route-pass2            56645bc     3      GDS, sign-off    -8.82     -2,746    -0.40   0         71,027 after      via walls gone; routed clean, sign-off
                                                                                                  tree              whole (route-pass2.rst)
+clean-585ef88          585ef88     3      GDS, sign-off    -8.82     -2,746    -0.40   0         71,027 after      make signoff from a clean clone; repeats
+                                                                                                 tree              route-pass2 to the digit (flow-view.rst)
+grt-repair1            4dc6caa     3      global route     -1.10     -53       +0.08   0         n/a               clear exceptions kept; flow's repair at
+                       (working)                                                                                   global routing stopped with GRT-0232
+grt-repair2            working     3      global route     n/a       n/a       n/a     0         n/a               own repair hook; EST-0104 at repair_design
+grt-repair3            working     3      global route     n/a       n/a       n/a     0         n/a               same order as the flow's; EST-0104 again,
+                                                                                                                   after the flow's antenna repair
+grt-repair4            working     3      global route     -0.13     -0.1      -0.14   0         n/a               antennas after the repair; crashed in
+                                                                                                                   remove_buffers (GlobalRouter::removeNet)
+grt-repair5            ba8d912     3      global route     -0.13     -0.1      -0.14   congested n/a               no chain removal at global routing;
+                                                                                                                   antenna repair did not finish in 50 min,
+                                                                                                                   stopped (grt-repair.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner, before any hold repair up to
@@ -44,5 +56,11 @@ run detail-place-full and after the repair that follows the clock tree from
 run trial-tree on. Overflow is the number of overflowing gcells at the end
 of global routing. WNS and TNS of the runs with a clock tree are the flow's
 own figures after the tree's repair, placement estimate, except run
-route-pass2, whose figures are sign-off's on the routed, extracted layout at
-the slow corner (hold at the fast corner).
+route-pass2 and clean-585ef88, whose figures are sign-off's on the routed,
+extracted layout at the slow corner (hold at the fast corner). The runs
+grt-repair4 and grt-repair5 give the flow's figures on global-route
+parasitics after its repair there (hold: worst at either corner).
+
+From run trial-tree up to run route-pass2 the flow's own figures leave out
+every clock gate enable: the SDC that the flow wrote after the floorplan had
+turned the clear exception into a false path to all of them (flow-view.rst).
