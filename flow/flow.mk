@@ -21,7 +21,7 @@ ifneq ($(MIRROR),ok)
 $(error the flow's source mirror in $(FLOW_SOURCES) could not be updated)
 endif
 LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl cts_repair.tcl clock_fanout.tcl gate_repair.tcl \
-	grt_setup.tcl grt_repair.tcl)
+	grt_setup.tcl)
 FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl %/eco.tcl $(LATE_HOOKS),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))
 
 $(FLOW_WORK)/settings.stamp: $(FLOW_SOURCES)/flow/config.mk

@@ -24,19 +24,14 @@ export TNS_END_PERCENT = 100
 # ROUTING
 # The main global route may end with congestion, so that its report and
 # guides are written, but the stage still fails when the incremental route
-# that follows finds any overflow. The flow's own repair at global routing
-# stays off: flow/grt_repair.tcl repairs slew, capacitance and the gate
-# enables on global-route parasitics instead, with incremental routes that
-# may end with some congestion.
+# that follows finds any overflow. Repair at global routing stays off: every
+# attempt at it so far (runs grt-repair1 to grt-repair6) either stopped or
+# left the incremental route congested, and on that congestion the antenna
+# repair did not finish in 50 minutes. The routed design is repaired after
+# detailed routing instead (make eco), once that stage routes cleanly.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antennas are repaired at the end of flow/grt_repair.tcl instead of in the
-# flow's own step before it: repair_design stopped with EST-0104 on the
-# database that the flow's antenna repair had left, in runs grt-repair2 and
-# grt-repair3.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export DETAILED_ROUTE_END_ITERATION = 30
 # Decap cells are left out of the fill: placed after routing, the kit's
 # decaps can break Metal1 spacing beside some cells.

@@ -43,6 +43,11 @@ grt-repair5    rebuffer chains left alone at global    repair as in grt-repair4;
                                                        the antenna repair inserted 114 diodes in
                                                        its first round and then ran 50 minutes
                                                        without finishing; stopped
+grt-repair6    slew and capacitance repair and the     repair_design moved cells by up to 224 um
+               gate enables only, no setup or hold     at legalization; the incremental route
+               repair                                  after the gate repair ended with
+                                                       congestion, and the antenna repair stalled
+                                                       again after inserting 121 diodes; stopped
 =============  ======================================  ==========================================
 
 Figures are the flow's own, on global-route parasitics with scan_en free.
@@ -68,10 +73,11 @@ Two earlier attempts of the same trial stopped on script faults that
 Status
 ------
 
-No run of the new flow has reached detailed routing. What stands in the way
-is the congestion that repair at global routing leaves: hold repair inserts
-buffers in the dense bins, legalization then moves cells by up to 250 um,
-and the incremental route ends with overflow, on which the antenna repair
-did not converge. The next attempt needs room for that repair (hold repair
-with a larger margin after the tree, where the placement is still free, and
-less of it at global routing), not another setting of the same steps.
+No run of the new flow has reached detailed routing with repair at global
+routing. Every repair there is followed by a legalization that moves cells
+by up to 200 um or more, the incremental route then ends with overflow, and
+the antenna repair does not converge on it. Repair at global routing was
+therefore taken out again (flow/grt_repair.tcl removed; its last content is
+in ba8d912), and the flow routes as run route-pass2 did, with the repair to
+follow after detailed routing (make eco) once that stage routes cleanly.
+Run ``route7`` is the new flow with that global-route setting.

@@ -49,6 +49,8 @@ grt-repair4            working     3      global route     -0.13     -0.1      -
 grt-repair5            ba8d912     3      global route     -0.13     -0.1      -0.14   congested n/a               no chain removal at global routing;
                                                                                                                    antenna repair did not finish in 50 min,
                                                                                                                    stopped (grt-repair.rst)
+grt-repair6            6f7c5c8     3      global route     n/a       n/a       n/a     congested n/a               slew, capacitance and gate enables only;
+                                                                                                                   antenna repair stalled again, stopped
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner, before any hold repair up to

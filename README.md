@@ -10,7 +10,7 @@ The picture is the routed database of run `route-pass2` (run `clean-585ef88` rep
 
 The block is **not signed off**. The RTL is frozen (below), and the routed design of record is that of run `clean-585ef88`: `make signoff` from a clean clone of commit 585ef88, which rebuilt everything from the committed files to GDS and ran `signoff run signoff/cowbird_enc.toml` whole, in both modes at every corner, and then the own checks. It repeated run `route-pass2` of the working checkout to the digit. The level is flat, so its timing is flat timing: the command's slack, clocks and electrical checks on the whole layout are the flat timing. Its verdict was SIGNOFF FAIL: 25 checks passed, DRC and LVS among them; slack, clocks and electrical miss and stand in signoff/pending with their figures; and the record check failed because runs/signoff.csv lacked four figures of the exceptions and constrained checks, which a run of those two checks with --record then wrote (the whole verdict was not run again). The own checks passed except the clock insertion and skew. The run record is runs/clean-585ef88.rst.
 
-Reading that run's databases found why the flow had reported -2.15 ns after the tree where sign-off found -8.82 ns (run record "The flow's view of the clear exceptions"): the SDC that the flow writes between stages had lost the clear exception's pins at the scan swap, and every stage after the floorplan read it as a false path to all 393 clock gate enables. The flow was also stringing chains of up to 41 rebuffer cells. The flow of 4dc6caa and its successors fixes both, repairs clock fanout and clock-pin slew after the tree, and repairs slew, capacitance, setup and hold on global-route parasitics. On the same RTL it reaches -1.10 ns after the tree in sign-off's func view (against -2.60 ns), with every clock gate enable met, and -0.13 ns at global routing on the flow's estimate. It has not yet produced a routed database: the global-route repair took five attempts (runs `grt-repair1` to `grt-repair5`, runs/grt-repair.rst), and in the last one the incremental route after hold repair ended with congestion, on which the antenna repair ran 50 minutes without finishing, so the run was stopped. The figures of the table below are therefore still those of the routed design of record.
+Reading that run's databases found why the flow had reported -2.15 ns after the tree where sign-off found -8.82 ns (run record "The flow's view of the clear exceptions"): the SDC that the flow writes between stages had lost the clear exception's pins at the scan swap, and every stage after the floorplan read it as a false path to all 393 clock gate enables. The flow was also stringing chains of up to 41 rebuffer cells. The flow of 4dc6caa and its successors fixes both, and repairs clock fanout and clock-pin slew after the tree. On the same RTL it reaches -1.10 ns after the tree in sign-off's func view (against -2.60 ns), with every clock gate enable met. Repair on global-route parasitics was tried six times (runs `grt-repair1` to `grt-repair6`, runs/grt-repair.rst) and taken out again: each repair there was followed by legalization moves of up to 250 um, an incremental route that ended with overflow, and an antenna repair that did not converge on it. The flow now routes as run `route-pass2` did, and it has not yet produced a routed database of its own. The figures of the table below are therefore still those of the routed design of record.
 
 The RTL is frozen at commit 8c110cf (doc/plan.rst, RTL freeze): 59,764 cells and 827,279 um2 of standard cells at synthesis, a 2,142.24 x 1,538.46 um die with a 2,122.08 x 1,515.78 um core, 53.13% utilization at global placement. Later RTL changes need a reason from a report, a review or a failing test. None was made since.
 
@@ -40,13 +40,13 @@ Closed:
 - RTL of every unit at full size, frozen at 8c110cf. `signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants` passes on d97e625: twelve bench runs, coverage 99.51% of lines and 99.13% of branches, mutants 28 of 30 and 20 of 20.
 - Reset assertion synchronized in each domain, so every clear is launched by a flop and timed. The clear paths into registers of their own domain are false, with the argument in the plan (Resets, Timing of the clears) and the structure checked on every placement by flow/check_constraints.tcl. Since 4dc6caa the flow keeps that exception through the scan swap, and scripts/check_written_sdc.py checks the SDC of every stage for exceptions that lost their objects.
 - Constraints for both modes, with 0.2 ns of port skew between core_clk and cfg_clk added to the uncertainty between them. `signoff run --early` passes on the placed database.
-- The flow through clock tree, routing and GDS, with hooks for tracks, macros, lane and channel regions, pins, power grid, scan replacement and stitch, setup repair at placement with rebuffer chains removed, clock fanout and clock-pin slew repair after the tree, clock gate enable repair, macro blockage at global routing, and repair on global-route parasitics. `make signoff` runs it and then the sign-off command and the own checks.
+- The flow through clock tree, routing and GDS, with hooks for tracks, macros, lane and channel regions, pins, power grid, scan replacement and stitch, setup repair at placement with rebuffer chains removed, clock fanout and clock-pin slew repair after the tree, clock gate enable repair, and macro blockage at global routing. `make signoff` runs it and then the sign-off command and the own checks.
 - A `make signoff` from a clean clone (run `clean-585ef88`), which reached a verdict on the routed design in both modes.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst): floorplan, utilization, aspect and pin sides on the placed and the routed database, constraints and reset entry, the SDC written between stages, clock insertion and skew, hold-buffer area, TopMetal2 feed points, the four-state reset simulation in Icarus, and a scan shift simulation through all eight chains, which passes on the final netlist.
 
 Open (in signoff/pending, with figures):
 
-- Setup and hold, slew, capacitance and fanout, and clock-pin slew on the routed design of record, which the flow of 585ef88 routed with the clock gate enables false in its own view and without repair at global routing. The flow of 4dc6caa fixes both causes and has not yet routed.
+- Setup and hold, slew, capacitance and fanout, and clock-pin slew on the routed design of record, which the flow of 585ef88 routed with the clock gate enables false in its own view and with no repair on global-route or extracted parasitics. The flow of 4dc6caa fixes the first cause; repair on routed parasitics waits for the post-route stage.
 - Clock tree: insertion 3.22 ns and skew 1.01 ns on the routed core_clk tree (extracted), against 2.7 and 0.6. The new flow's tree gives 2.74 and 0.42 ns on the placement estimate; the routed tree of route-pass2 read 0.26 ns and 0.33 ns worse than its estimate.
 - The size is about 1.9 times the specification's 31,500 instances even with three lanes. The 16 coders of a lane each keep a 32-bit word in clock-gated byte registers, two slot numbers, a run counter and registered reservation tests, which alone is several times the plan's estimate of 140 cells a coder.
 - The post-route repair stage (`make eco`, flow/eco.tcl) is not part of `make signoff`. Its one trial matched sign-off's slack to the digit before repair and took setup from -8.82 to -1.64 ns, but left detailed routing with 48,329 violations after 46 minutes and was stopped.
@@ -59,9 +59,9 @@ Weaknesses found and not yet fixed:
 - The bench does not see which lane takes a segment, so two of the skew case's segments reach lane 1 only because consecutive segments go to different lanes. It cannot time a DONE clear against DONE being set in the same cycle.
 - The split of a pair that gives one coder more than 8 bits, and the two cycles a pad takes, were added to the plan after its reviews and have not been reviewed again.
 - The clock gate enables are not endpoints of the flow's repair_timing. flow/gate_repair.tcl sizes cells on those paths, but it only sizes and never buffers.
-- Repair at global routing moves cells far: in run `grt-repair5` legalization after hold repair moved cells by up to 251 um and the incremental route ended with congestion. The flow's own repair there stops on any overflow, so the project's hook lets the incremental routes end with congestion and leaves it to detailed routing.
-- Rebuffer chains are removed at placement and after the tree only: remove_buffers crashed with global routes in place. The fanout count of OpenSTA crashes on the hierarchical database, so the flow's logs count slew and capacitance violations only.
-- Run `grt-repair5` and its predecessors reused the clock tree of `grt-repair1` by touching the late-stage stamp by hand; no clean-clone run of the new flow exists yet.
+- Repair at global routing does not work in this flow yet: legalization after it moved cells by up to 250 um, the incremental routes ended with overflow, and the antenna repair did not converge on that (runs `grt-repair1` to `grt-repair6`). Slew and capacitance of the routed design are therefore repaired by nothing until the post-route stage works.
+- Rebuffer chains are removed at placement and after the tree only: remove_buffers crashed with global routes in place (run `grt-repair4`). The fanout count of OpenSTA crashes on the hierarchical database, so the flow's logs count slew and capacitance violations only.
+- Runs `grt-repair2` to `grt-repair6` and `route7` reused the placement and clock tree of `grt-repair1` by touching the late-stage stamp by hand after the source mirror was updated; no clean-clone run of the new flow exists yet.
 - The scan shift simulation is zero-delay and tests shifting only, not capture.
 - Once, in a CI run from a clean clone, the sign-off command's mutant check stopped inside the command itself (FileNotFoundError on one of its proof logs); the same check passed when run again in the same clone and environment. It is the command's fault, not the design's, but CI can fail on it.
 - The feed-point pitch of the chip's TopMetal2 straps (100 um per net pair) is assumed, and stated in the integration notes.
