@@ -57,4 +57,5 @@ scan shift, and the placed database of dc2f11c for the cleared-register
 check.
 
 The written-SDC check was run on the floorplan SDC of run clean-585ef88
-(fails) and on the SDC files of run grt-repair4 (passes).
+(fails) and on the six SDC files, synthesis to clock tree, of runs grt-repair1
+to route7, which share those stages (passes).
