@@ -81,3 +81,14 @@ therefore taken out again (flow/grt_repair.tcl removed; its last content is
 in ba8d912), and the flow routes as run route-pass2 did, with the repair to
 follow after detailed routing (make eco) once that stage routes cleanly.
 Run ``route7`` is the new flow with that global-route setting.
+
+Run route7
+----------
+
+The new flow (placement and tree of grt-repair1) with global routing as in
+route-pass2: main route 452 s with no overflow, the flow's antenna repair
+in three rounds down to 0 violations, 10.7 minutes for the stage. Detailed
+routing: 23,789 violations after the first iteration (route-pass2 had
+24,300) and 3,969 after the second, 21 minutes in; the run was stopped
+there, in the third iteration, so that this session's work could land.
+It has no routed database, GDS or sign-off figures.

@@ -51,6 +51,9 @@ grt-repair5            ba8d912     3      global route     -0.13     -0.1      -
                                                                                                                    stopped (grt-repair.rst)
 grt-repair6            6f7c5c8     3      global route     n/a       n/a       n/a     congested n/a               slew, capacitance and gate enables only;
                                                                                                                    antenna repair stalled again, stopped
+route7                 b55e2ca     3      detailed route   -1.10     -53       +0.08   0         n/a               global route as in route-pass2;
+                                                                                                                   23,789 then 3,969 violations in detailed
+                                                                                                                   routing; stopped in its third iteration
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner, before any hold repair up to

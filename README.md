@@ -10,7 +10,7 @@ The picture is the routed database of run `route-pass2` (run `clean-585ef88` rep
 
 The block is **not signed off**. The RTL is frozen (below), and the routed design of record is that of run `clean-585ef88`: `make signoff` from a clean clone of commit 585ef88, which rebuilt everything from the committed files to GDS and ran `signoff run signoff/cowbird_enc.toml` whole, in both modes at every corner, and then the own checks. It repeated run `route-pass2` of the working checkout to the digit. The level is flat, so its timing is flat timing: the command's slack, clocks and electrical checks on the whole layout are the flat timing. Its verdict was SIGNOFF FAIL: 25 checks passed, DRC and LVS among them; slack, clocks and electrical miss and stand in signoff/pending with their figures; and the record check failed because runs/signoff.csv lacked four figures of the exceptions and constrained checks, which a run of those two checks with --record then wrote (the whole verdict was not run again). The own checks passed except the clock insertion and skew. The run record is runs/clean-585ef88.rst.
 
-Reading that run's databases found why the flow had reported -2.15 ns after the tree where sign-off found -8.82 ns (run record "The flow's view of the clear exceptions"): the SDC that the flow writes between stages had lost the clear exception's pins at the scan swap, and every stage after the floorplan read it as a false path to all 393 clock gate enables. The flow was also stringing chains of up to 41 rebuffer cells. The flow of 4dc6caa and its successors fixes both, and repairs clock fanout and clock-pin slew after the tree. On the same RTL it reaches -1.10 ns after the tree in sign-off's func view (against -2.60 ns), with every clock gate enable met. Repair on global-route parasitics was tried six times (runs `grt-repair1` to `grt-repair6`, runs/grt-repair.rst) and taken out again: each repair there was followed by legalization moves of up to 250 um, an incremental route that ended with overflow, and an antenna repair that did not converge on it. The flow now routes as run `route-pass2` did, and it has not yet produced a routed database of its own. The figures of the table below are therefore still those of the routed design of record: runs `route-pass2` (flow of 56645bc) and `clean-585ef88` (585ef88), which agree to the digit, with the new flow's tree estimate from run `grt-repair1` (4dc6caa).
+Reading that run's databases found why the flow had reported -2.15 ns after the tree where sign-off found -8.82 ns (run record "The flow's view of the clear exceptions"): the SDC that the flow writes between stages had lost the clear exception's pins at the scan swap, and every stage after the floorplan read it as a false path to all 393 clock gate enables. The flow was also stringing chains of up to 41 rebuffer cells. The flow of 4dc6caa and its successors fixes both, and repairs clock fanout and clock-pin slew after the tree. On the same RTL it reaches -1.10 ns after the tree in sign-off's func view (against -2.60 ns), with every clock gate enable met. Repair on global-route parasitics was tried six times (runs `grt-repair1` to `grt-repair6`, runs/grt-repair.rst) and taken out again: each repair there was followed by legalization moves of up to 250 um, an incremental route that ended with overflow, and an antenna repair that did not converge on it. The flow now routes as run `route-pass2` did. Its run `route7` reached global routing with no overflow and no antenna violation, and detailed routing went from 23,789 violations after the first iteration to 3,969 after the second; it was stopped there so that this work could land, so the new flow has no routed database, GDS or sign-off verdict yet. The figures of the table below are therefore still those of the routed design of record: runs `route-pass2` (flow of 56645bc) and `clean-585ef88` (585ef88), which agree to the digit, with the new flow's tree estimate from run `grt-repair1` (4dc6caa).
 
 The RTL is frozen at commit 8c110cf (doc/plan.rst, RTL freeze): 59,764 cells and 827,279 um2 of standard cells at synthesis, a 2,142.24 x 1,538.46 um die with a 2,122.08 x 1,515.78 um core, 53.13% utilization at global placement. Later RTL changes need a reason from a report, a review or a failing test. None was made since.
 
