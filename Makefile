@@ -70,13 +70,23 @@ early:
 
 # SIGN-OFF
 # The base revision is the routed database after the post-route ECO stage.
-# Every own check runs even when sign-off or another check fails, and any
-# failure fails the target.
+# Once that exists, the base revision's sign-off and the ECO revision (its
+# build, sign-off and own checks) run side by side: each sign-off is about two
+# hours, most of it the rule decks. The own checks run after them. Every
+# check runs even when sign-off or another check fails, and any failure fails
+# the target. SIGNOFF_FLAGS passes flags to both whole sign-off runs, such as
+# --record for the run whose figures runs/signoff.csv keeps.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-base
+
+signoff-base: eco
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 signoff: eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-revision || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k signoff-revision || status=1; \
 	exit $$status
 
 clean:

@@ -72,6 +72,6 @@ eco-checks: check-eco-targets check-eco-touched
 # target.
 signoff-revision: eco-revision
 	status=0; \
-	$(SIGNOFF) run $(REVISION_CONFIG) -j $(THREADS) --out $(REVISION_SIGNOFF) || status=1; \
+	$(SIGNOFF) run $(REVISION_CONFIG) -j $(THREADS) --out $(REVISION_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	exit $$status
