@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: flow-synth flow-floorplan place detail-place cts global-route route check-constraints check-floorplan \
+.PHONY: flow-synth flow-floorplan place detail-place cts global-route grt-timing route check-constraints check-floorplan \
 	check-clock-tree check-hold-buffers check-final-floorplan power-sources layout-image final eco
 
 # INPUTS
@@ -104,6 +104,14 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_SOURCES)/flow/eco
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# TIMING ON GLOBAL ROUTES
+# The global-route stage repairs nothing and reports no timing; ideas are
+# judged here, before detailed routing (scripts/grt_timing.tcl).
+grt-timing: global-route
+	mkdir -p $(FLOW_LOGS)
+	FLOW_ODB=$(FLOW_RESULTS)/5_1_grt.odb REPORT=$(FLOW_LOGS)/grt_timing.txt \
+		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/grt_timing.log scripts/grt_timing.tcl
 
 # CHECKS
 FLOW_ODB ?= $(PLACED_ODB)
