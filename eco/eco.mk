@@ -39,7 +39,10 @@ $(REVISION_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/revision.tcl flo
 		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc
 	$(call reroute_open_nets,$(REVISION_ORFS),$(REVISION_RESULTS))
 	cp $(REVISION_RESULTS)/6_1_fill.sdc $(REVISION_RESULTS)/6_final.sdc
-	$(REVISION_ORFS) do-6_report do-gds
+	# One ORFS target a call: under make -j the GDS step would start before
+	# the report step has written 6_final.def (run runD's revision).
+	$(REVISION_ORFS) do-6_report
+	$(REVISION_ORFS) do-gds
 
 eco-revision: $(REVISION_RESULTS)/6_final.gds
 

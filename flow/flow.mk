@@ -100,7 +100,10 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_SOURCES)/flow/eco
 		ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics
 	$(call reroute_open_nets,$(ECO_ORFS),$(ECO_RESULTS))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	# One ORFS target a call: under make -j the GDS step would start before
+	# the report step has written 6_final.def (run runD's revision).
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
 
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
