@@ -91,6 +91,9 @@ proc buffer_loads {net loads cell point name {wide 1}} {
     variable trunk_nets
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 919 "Clock buffer $name could not be made: the name is taken."
+    }
     lassign [free_point {*}$point] x y
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
@@ -445,8 +448,14 @@ proc balance {stage_delay} {
         set stages [expr {int(floor(($target - $late) / $stage_delay + 0.5))}]
         set root [[ord::get_db_block] findNet $root_name]
         set point [inst_point [[driver_of $root] getInst]]
+        # A later pass numbers its buffers on from the earlier passes' ones
+        set index 0
         for {set stage 0} {$stage < $stages} {incr stage} {
-            buffer_loads $root [loads_of $root] $delay_cell $point clock_balance_[string map {" " _} $tile]_$stage 0
+            set name clock_balance_[string map {" " _} $tile]
+            while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} {
+                incr index
+            }
+            buffer_loads $root [loads_of $root] $delay_cell $point ${name}_$index 0
             incr added
         }
         utl::info FLW 961 [format "Clock balance %s: %.3f ns against %.3f ns, %d stages." $tile $late $target $stages]
