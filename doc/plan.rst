@@ -777,6 +777,11 @@ utilization drift by more than a point.
   lane logic.
 - An 80 um channel along the west edge holds ingest and its fan-out to the
   banks, and one along the east edge the merger.
+- The macro rows close the vertical layers to global routing, so a net
+  that joins the lanes' east ends to each other or to the merger crosses a
+  row only beside its macros. Each reorder buffer therefore stands 100 um
+  west of its halo's place against the merger's channel, which leaves a
+  corridor of 130 um between buffer and channel (runs/route-detours.rst).
 - Macros keep a halo of 30 um. Lane logic is kept in its strip by a placement
   region, which also holds the lane's own macros so that the placer never
   puts cells over them.

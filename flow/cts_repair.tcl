@@ -5,12 +5,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 # CLOCK FANOUT AND CLOCK PIN SLEW
-# Sign-off's 150 ps at the typical corner is about 0.22 ns at the slow one;
-# the placement estimate is held to 0.18 ns so that routing has some room.
+# Sign-off's 150 ps at the typical corner is about 0.22 ns at the slow one.
+# Routed clock nets carry about 24% more capacitance than their placement
+# estimate (sign-off's extraction of run runC against the estimate on the
+# same placement), and at 0.18 ns three registers on a 1,100 um leaf of
+# lane 1 coder 11's word clock read 171 ps at typical once routed (run
+# runC-eco). The estimate is held to 0.15 ns: on runC's tree that gives 3
+# groups of 10 clock pins a buffer of their own and leaves report_clock_skew
+# as it was.
 source [file join [file dirname [info script]] clock_fanout.tcl]
 clock_fanout_repair 8
 estimate_parasitics -placement
-clock_slew_repair 0.18 sg13g2_buf_8
+clock_slew_repair 0.15 sg13g2_buf_8
 
 # CLOCK BALANCE
 # A buffer stage here takes about 0.13 ns at the slow corner.

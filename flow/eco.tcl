@@ -100,6 +100,45 @@ foreach port [$block getBTerms] {
     }
     utl::info FLW 958 "Port [$port getName] buffered."
 }
+# SRAM OUTPUTS
+# An SRAM's data outputs lie along its whole pin edge, up to 784 um long, and
+# the registers that read them sit together, so an output can drive 300 um of
+# wire. repair_design buffers such a net somewhere along its route, which left
+# the output's own load over the 64 fF that the kit's SRAM Liberty allows
+# (runC-eco: lane 2's reorder B_DOUT[8] drove 307 um to a buffer, 83 fF).
+# Every SRAM output whose load on sign-off's extraction exceeds three
+# quarters of that limit gets a buffer beside its pin, on the side the pins
+# face, which then drives the net; repair_design below sees to the rest of it.
+set sram_output_limit 64e-15
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set sta_net [get_nets [$net getName]]
+        set load [expr {[$sta_net wire_capacitance [sta::cmd_scene] max] + [$sta_net pin_capacitance [sta::cmd_scene] max]}]
+        if {$load <= 0.75 * $sram_output_limit} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            utl::error FLW 957 "SRAM pin [$iterm getName] has no shape."
+        }
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+        } else {
+            set y [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+        }
+        incr sram_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_sram$sram_buffers -net_name eco_sram_net$sram_buffers
+        utl::info FLW 956 [format "SRAM output %s buffered (%.1f fF)." [$iterm getName] [expr {$load * 1e15}]]
+    }
+}
+utl::info FLW 955 "$sram_buffers SRAM outputs buffered."
+
 set repair_start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \

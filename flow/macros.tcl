@@ -20,6 +20,14 @@ if {$lanes == 0} {
     utl::error FLW 909 "No coefficient bank found."
 }
 set channel 80.0
+# The macro rows close Metal2 to Metal4 to global routing, so the nets that
+# join the lanes' east ends to each other and to the merger cross the rows
+# only beside the macros. With the reorder buffers against the merger's
+# channel those nets detoured through the gap between bank and reorder
+# buffer (run runC: 88 nets over twice their estimate at global routing,
+# one routed 3.9 mm for 1 mm). A corridor between each reorder buffer's halo
+# and the channel cut them to 24 (run E1).
+set reorder_gap 100.0
 set south_band 160.0
 set strip_height [expr {($core_top - $core_bottom - $south_band) / $lanes}]
 set site_width 0.48
@@ -64,7 +72,7 @@ foreach inst [$block getInsts] {
             set orientation R0
         }
         RM_IHPSG13_2P_256x32_* {
-            set x [expr {$core_right - $channel - $halo_x - $width}]
+            set x [expr {$core_right - $channel - $halo_x - $reorder_gap - $width}]
             set y [expr {[strip_top $lane] - $height}]
             set orientation R0
         }
