@@ -7,10 +7,12 @@ revisions with the same outline, pins and supply straps. This note gives
 what the chip must provide at the block's boundary and what it can rely on
 there.
 
-Figures taken from a layout are those of run clean-585ef88 (commit 585ef88),
-and will be replaced by those of the final database. That run is not signed
-off: it misses setup by 8.8 ns at the slow corner and hold by 0.44 ns, and
-its core_clk tree is longer and more skewed than the specification allows.
+Figures taken from a layout are those of run runD, the release 1.0 build
+of commit 565035d (runs/release-1.0.rst), unless a paragraph names another
+run. Release 1.0 is not signed off: the base revision misses setup by
+1.2 ns at the slow corner, 102 pins exceed the slew limit, three register
+clock pins exceed the clock slew limit, and sign-off's comparison of the
+final netlist with the RTL fails; the README lists each open item.
 
 Revisions
 ---------
@@ -38,15 +40,19 @@ that it builds.
 Views
 -----
 
-``make views`` writes the base revision's views into build/views/base/.
+``make views`` writes the base revision's views into build/views/eco/ (the
+base revision's final database is the flow variant eco, the post-route ECO
+stage's result).
 The ECO revision's views go to build/views/revision/ with
 
 ::
 
     make views VIEWS_VARIANT=revision VIEWS_CONFIG=signoff/cowbird_enc_eco.toml \
-        VIEWS_FUNC_SDC=<func SDC> VIEWS_SHIFT_SDC=<shift SDC>
+        VIEWS_FUNC_SDC=build/eco/constraints/func.sdc \
+        VIEWS_SHIFT_SDC=build/eco/constraints/shift.sdc
 
-naming the SDC files that the revision's sign-off configuration reads.
+naming the SDC files that the revision's sign-off configuration reads. Both
+were built so in run runD, and their Liberty check passed.
 
 =============================  ===================================================================
 file                           content
@@ -114,26 +120,43 @@ The top balances the wavelet block and the DMA against the insertion delay
 below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
 propagated clocks, sign-off's parasitics of each corner and no derate (run
-clean-585ef88, ``make views-clocks``). Port budgets count from the mean.
-The timing models give the insertion as write_timing_model computes it,
-without the port's driver, and their min and max clock tree paths read up
-to 0.22 ns below this table.
+runD, the release 1.0 build of commit 565035d, ``make views-clocks`` for
+each revision). Port budgets count from the mean. The timing models give
+the insertion as write_timing_model computes it, without the port's driver.
+
+Base revision (engineering model):
 
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,407  2.263     2.621     3.369
-core_clk  typ_1p20V_25C     7,407  1.467     1.711     2.302
-core_clk  fast_1p32V_m40C   7,407  1.018     1.194     1.675
-cfg_clk   slow_1p08V_125C   109    0.690     0.711     0.738
-cfg_clk   typ_1p20V_25C     109    0.436     0.455     0.469
-cfg_clk   fast_1p32V_m40C   109    0.293     0.311     0.321
+core_clk  slow_1p08V_125C   7,624  2.050     2.232     2.551
+core_clk  typ_1p20V_25C     7,624  1.302     1.439     1.657
+core_clk  fast_1p32V_m40C   7,624  0.896     0.992     1.143
+cfg_clk   slow_1p08V_125C   109    2.123     2.144     2.422
+cfg_clk   typ_1p20V_25C     109    1.348     1.361     1.548
+cfg_clk   fast_1p32V_m40C   109    0.931     0.941     1.070
 ========  ================  =====  ========  ========  ========
 
-The specification allows at most 2.7 ns of insertion and 0.6 ns of skew.
-The core_clk tree of clean-585ef88 exceeds both (3.369 ns and 1.106 ns at
-the slow corner), so the top should not be balanced to these figures before
-the final database replaces them.
+ECO revision (flight model):
+
+========  ================  =====  ========  ========  ========
+clock     corner            sinks  min (ns)  mean      max
+========  ================  =====  ========  ========  ========
+core_clk  slow_1p08V_125C   7,624  2.055     2.233     2.546
+core_clk  typ_1p20V_25C     7,624  1.306     1.441     1.654
+core_clk  fast_1p32V_m40C   7,624  0.899     0.993     1.141
+cfg_clk   slow_1p08V_125C   109    2.122     2.143     2.421
+cfg_clk   typ_1p20V_25C     109    1.347     1.361     1.547
+cfg_clk   fast_1p32V_m40C   109    0.931     0.940     1.070
+========  ================  =====  ========  ========  ========
+
+The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at
+the slow corner. On sign-off's parasitics both revisions meet them: 2.551
+and 2.546 ns of insertion, and 0.501 and 0.491 ns between the earliest and
+the latest of both clocks' sinks. cfg_clk is balanced to core_clk: their
+means lie 0.09 ns apart at the slow corner. The project's own check
+(scripts/clock_tree.tcl) reads the flow's SPEF and counts the spread over
+both clocks; its figure for runD is in the README.
 
 Ports
 -----

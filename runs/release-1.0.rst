@@ -1,0 +1,100 @@
+Release 1.0: make signoff from a clean clone (run runD)
+========================================================
+
+Run ``runD`` is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh
+clone of commit 565035d, with build/ a link to an empty cache folder. It
+rebuilt everything from the committed files: synthesis, floorplan,
+placement, clock tree, global and detailed routing, fill, GDS, the
+post-route ECO stage (make eco), then ran the base revision's whole sign-off
+and, beside it, built the ECO revision (make eco-revision) and signed it
+off, and last the own checks. The clone has no specification lock beside
+it, so the command's lock check reads N/A there; ``signoff lock`` in the
+working checkout passed.
+
+565035d has the RTL, flow and ECO stage of c94e89c (run runC), and the run
+repeats runC and runC-eco to the digit: the ECO stage changed the same 723
+cells and its open-net step mended the same three clock nets
+(clock_trunk_3_net, clock_branch_1_net, clock_branch_3_net).
+
+Base revision
+-------------
+
+From the command's output (the open items are those of signoff/pending at
+565035d):
+
+::
+
+    PASS  design, size, structure, parasitics, crossings, placement, equiv,
+          bench, antenna, grid, coverage, corners, macros, exceptions,
+          constrained, sdc, gatesim, power, routing, mutants, ir, lvs
+    OPEN  electrical   7 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 102 pins over; worst gen_lane[1].u_lane/u_interleaver/
+             gen_coder[2].u_coder/gen_byte[0].byte_q[6]$_DFF_PN0_/D 2.233 ns (at most 1.2)
+        fail capacitance/func/slow_1p08V_125C: 8 pins over; worst gen_lane[2].u_lane/u_reorder/
+             u_macro/B_DOUT[8] 83.16 fF (at most 64), wire11068/X 316.9 fF (at most 300)
+        fail slew/func/typ_1p20V_25C: 23 pins over; worst u_merger/_3077_/A 1.548 ns
+        fail slew/func/fast_1p32V_m40C: 7 pins over; worst gen_lane[0].u_lane/u_bank/u_macro/
+             A_DIN[34] 0.4458 ns (at most 0.38)
+        (the same in shift mode)
+    OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -1.1992 ns (at least 0), gen_lane[2].u_lane/u_interleaver/
+             coder_select[53]$_DFFE_PN0P_/Q to gen_lane[2].u_lane/u_interleaver/span_over$_DFF_PN0_/D;
+             52 of 16302 endpoints miss, by 13.86 ns in all
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/typ_1p20V_25C: 171.32 ps (at most 150), gen_lane[1].u_lane/u_interleaver/
+             gen_coder[11].u_coder/word_slot[2]$_DFF_PN0_/CLK; 3 of 7723 pins over
+    FAIL  rtl          4 of 6 items passed
+        fail registers: 157 of 7655 registers' next states differ from the RTL:
+             gen_lane[0].u_lane.u_interleaver.buffer_address[0], ... and 152 more
+        fail macros: 102 of 1930 macro inputs differ from the RTL:
+             gen_lane[2].u_lane.u_reorder.u_macro/A_DIN[0], ... and 97 more
+    N/A   frozen, rebuilt, lock
+
+The clock-pin slew of runC-eco was not yet a pending row at 565035d, so
+clocks reads FAIL rather than OPEN.
+
+The rtl check
+-------------
+
+rtl had not reported on main's RTL before: runC-eco's sign-off was stopped
+before it, and the runs that passed it (runB-rev, clean-585ef88) had the
+RTL before 7da7dd1. The check's list of unproved points
+(build/signoff/cowbird_enc/rtl/points.txt) names 19 RTL register bits that
+have no register in the netlist: step_coder[3:0] (not every bit in every
+lane), step_active[0] and step_rest[0] of the three interleavers, and the
+merger's lane_q[0]; and four netlist registers it could not pair: the lanes'
+drain_read_q and the merger's stage1_q[2]. The 153 registers and 96
+reorder-buffer data inputs that differ are those the missing bits feed
+(write_data, buffer_address, write_tail, write_pick and the reorder
+buffers' A_DIN).
+
+The synthesized netlist (1_2_yosys.v) has no register for those bits.
+step_active[0] and step_rest[0] hold the same value in every cycle after
+reset (both load the pair's bin 0, and both clear on the step that codes
+it), so one register can serve both; which registers took over the other
+bits was not traced. The bench on the final netlist passes (gatesim, 24 of
+24), so no output of the bench's cases differs.
+
+One attempt: the four groups listed as [[retimed]] in the configuration, so
+that what they feed would rest on the command's random runs. Run alone on
+runD's build (``--only rtl``, run x3-rtl), the check failed the same way,
+157 registers and 102 macro inputs, now with a note that 19 RTL registers
+have no partner. The setting was not kept. The item stays open in
+signoff/pending; the RTL before 7da7dd1 passed the check.
+
+What did not report
+-------------------
+
+The machine that held runD was shut down during the run, and its build
+folder did not survive. By then the base revision's sign-off had not yet
+reported drc (the extra rule decks), goals, levels, faults or record, so
+runs/signoff.csv was not rewritten. The ECO revision's build had failed at
+its GDS step under make's -j2 (fixed in ec469e2); its GDS was then written
+by hand with the flow's do-gds step, and its sign-off (make
+signoff-revision with --record) was running when the machine stopped, with
+no result. The own checks of both revisions did not run. The hand-off views
+of both revisions had been built by make (Liberty check passing for both);
+their clock insertion figures are in doc/integration.rst.
+
+Release 1.0 is therefore not marked on runD: the design is not signed off,
+and a later whole run from a clean clone stands in for it.
