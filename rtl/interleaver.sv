@@ -109,9 +109,11 @@ module interleaver (
   // step register
   logic              step_valid;
   logic              step_fresh;         // no bin of the pair coded yet
-  logic [3:0]        step_rest;          // bins of the pair not yet coded
-  logic [3:0]        step_active;        // bins coded by this cycle's step
-  logic [15:0]       step_coder;
+  // Bins left for the later steps of a split pair. Bin 0 is never among them: the first step
+  // codes the lowest bin, and a pair that is not split codes all its bins at once. So the
+  // register and the coder numbers it needs cover bins 1 to 3 only.
+  logic [3:1]        step_later;
+  logic [15:4]       step_coder;         // coder numbers of bins 1 to 3
   logic [3:0]        step_plane;
   logic [9:0]        step_index;
   logic              step_last;
@@ -202,7 +204,7 @@ module interleaver (
   // The rules are checked while the pair sits in the step register, and a pair that
   // arrives while the step waits goes to the skid register. The accept therefore
   // depends only on registers and pair_valid. Order: budget check, pad rule, holds.
-  assign step_final = (step_rest & ~step_active) == '0;
+  assign step_final = step_later == '0;
   assign rules_clear = !over_budget && !span_over && !force_valid && room;
   assign step_go = step_valid && queue_ready && (!step_fresh || rules_clear);
   assign step_done = step_go && step_final;
@@ -278,14 +280,13 @@ module interleaver (
   assign new_plane = skid_valid ? skid_plane : pair_plane;
   assign new_index = skid_valid ? skid_index : pair_index;
   assign new_last = skid_valid ? skid_last : pair_last;
-  assign later_active = lowest(step_rest & ~step_active);
+  assign later_active = lowest({step_later, 1'b0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_fresh <= 1'b0;
-      step_rest <= '0;
-      step_active <= '0;
+      step_later <= '0;
       step_coder <= '0;
       step_plane <= '0;
       step_index <= '0;
@@ -295,9 +296,8 @@ module interleaver (
     end else if (take_pair) begin
       step_valid <= 1'b1;
       step_fresh <= 1'b1;
-      step_rest <= new_bins;
-      step_active <= new_active;
-      step_coder <= new_coder;
+      step_later <= new_bins[3:1] & ~new_active[3:1];
+      step_coder <= new_coder[15:4];
       step_plane <= new_plane;
       step_index <= new_index;
       step_last <= new_last;
@@ -305,8 +305,7 @@ module interleaver (
       step_valid <= 1'b0;
     end else if (step_go) begin
       step_fresh <= 1'b0;
-      step_rest <= step_rest & ~step_active;
-      step_active <= later_active;
+      step_later <= step_later & ~later_active[3:1];
     end
   end
 
@@ -382,8 +381,10 @@ module interleaver (
     always_comb
       for (int position = 0; position < 4; position++) begin
         pair_select[coder][position] = new_coder[4*position +: 4] == 4'(coder);
-        later_select[coder][position] = step_coder[4*position +: 4] == 4'(coder);
       end
+    // bin 0 is never a later bin
+    assign later_select[coder] = {step_coder[15:12] == 4'(coder), step_coder[11:8] == 4'(coder),
+                                  step_coder[7:4] == 4'(coder), 1'b0};
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin

@@ -57,7 +57,6 @@ module out_merger #(
   logic [1:0]             turn_q;
   logic                   busy_q;
   logic [1:0]             next_kind_q;
-  logic [1:0]             lane_q;
   logic                   last_q;
   logic [6:0]             left_q;
   logic [7:0]             packet_number_q;
@@ -153,7 +152,7 @@ module out_merger #(
 
   always_comb begin
     issue_tag.kind = busy_q ? next_kind_q : HEADER;
-    issue_tag.lane = busy_q ? lane_q : chosen_q;
+    issue_tag.lane = busy_q ? turn_q : chosen_q;   // turn_q is the lane of the packet under way
     issue_tag.last = busy_q && (next_kind_q == PAYLOAD ? left_q == 7'd1 : next_kind_q == REGION && left_q == 7'd0);
     issue_tag.ends = issue_tag.last && last_q;
   end
@@ -166,7 +165,6 @@ module out_merger #(
       turn_q <= 2'(LANES - 1);
       busy_q <= 1'b0;
       next_kind_q <= HEADER;
-      lane_q <= 2'd0;
       last_q <= 1'b0;
       left_q <= 7'd0;
       packet_number_q <= 8'd0;
@@ -179,7 +177,6 @@ module out_merger #(
       if (issue && !busy_q) begin
         busy_q <= 1'b1;
         turn_q <= chosen_q;
-        lane_q <= chosen_q;
         last_q <= last_ready_q[chosen_q];
         packet_number_q <= packet_q[chosen_q];
         if (last_ready_q[chosen_q]) begin
@@ -214,7 +211,7 @@ module out_merger #(
 
   always_comb
     for (int lane = 0; lane < LANES; lane++)
-      drain_read[lane] = issue && busy_q && next_kind_q == PAYLOAD && lane_q == lane[1:0];
+      drain_read[lane] = issue && busy_q && next_kind_q == PAYLOAD && turn_q == lane[1:0];
 
   // READ ALIGNMENT
   // Two stages match the reorder buffer's read latency, so every word meets its data here.
