@@ -871,7 +871,19 @@ terms, slot offsets come from a two-bit register per coder, and the write and
 flush picks share one lowest-bit function. Standard-cell area at synthesis
 grows by 2.4%, utilization at global placement reads 53.77%, and every
 boundary event of a lane falls in the same cycle as before in all twelve
-bench runs (runs/interleaver-timing.rst). The frozen RTL gives:
+bench runs (runs/interleaver-timing.rst). The fourth change (995c8b4)
+removes state that synthesis had merged away, so that sign-off's rtl check
+can pair every register: the interleaver held the bins still to code and the
+bins of the current step in two registers whose bit 0 always held equal
+values, and the coder numbers of bin 0 for later steps, which no later step
+reads (bin 0 is always coded first); it now keeps only the later bins 1 to 3
+and their coder numbers (step_later, step_coder[15:4]). The merger's lane_q
+always equalled turn_q while a packet was under way and is gone. Bit 0 of
+the interleaver's write pick always equalled pending[0] (coder 0 is the
+lowest whenever it is pending), so that bit is now pending[0] itself. Sign-off's
+rtl check had failed on 19 RTL bits with no netlist register (run runD). The
+bench, coverage and mutants (same two survivors, both proved) pass on it.
+The frozen RTL gives:
 
 ==========================================  ==============================
 quantity                                    value

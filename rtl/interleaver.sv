@@ -132,6 +132,10 @@ module interleaver (
   logic [CODERS-1:0] force_target;
   logic [CODERS-1:0] pending;
   logic [CODERS-1:0] write_pick;         // lowest coder in pending, registered beside it
+  // Coder 0 is the lowest whenever it is pending, so bit 0 of the pick is pending[0]
+  // itself, and only bits 1 up have a register of their own.
+  logic [CODERS-1:1] write_pick_upper;
+  logic [CODERS-1:0] pick_next;
   logic              write_valid;
   logic [7:0]        write_address;
   logic [31:0]       write_data;
@@ -565,7 +569,9 @@ module interleaver (
   // WRITE QUEUE
   // Every coder keeps its complete word until it is written, and a step waits while more than one word waits.
   // The pick is registered with pending, so the word mux starts from a one-hot select.
+  assign write_pick = {write_pick_upper, pending[0]};
   assign pending_next = (pending & ~write_pick) | coder_finish;
+  assign pick_next = first_of(pending_next);
 
   always_comb begin
     pick_slot = '0;
@@ -585,7 +591,7 @@ module interleaver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      write_pick <= '0;
+      write_pick_upper <= '0;
       write_valid <= 1'b0;
       write_address <= '0;
       write_data <= '0;
@@ -593,7 +599,7 @@ module interleaver (
       write_tail <= '0;
     end else begin
       pending <= pending_next;
-      write_pick <= first_of(pending_next);
+      write_pick_upper <= pick_next[CODERS-1:1];
       write_valid <= pending != '0;
       write_address <= pick_slot;
       write_data <= pick_data;

@@ -92,6 +92,23 @@ runB-rev               c94e89c     3      GDS              -0.61     n/a       +
 runC-eco               c94e89c     3      GDS, sign-off    -1.20     -13.9     >0      0         n/a               make eco whole; the open-net step mended
                                                                                                                    three clock nets; sign-off --only, partial
                                                                                                                    report (runs/post-route-eco.rst)
+runD                   565035d     3      GDS, sign-off    -1.20     -13.9     +0.04   0         n/a               release attempt, clean clone, make signoff
+                                                                                                                   --record: repeats runC-eco to the digit;
+                                                                                                                   base sign-off partial (clocks and rtl fail,
+                                                                                                                   slack and electrical open), machine stopped
+                                                                                                                   before drc and the revision's sign-off
+                                                                                                                   (release-1.0.rst)
+x3-rtl                 565035d     3      sign-off rtl     n/a       n/a       n/a     n/a       n/a               rtl alone on runD with [[retimed]] entries:
+                                                                                                                   same failure, not kept (release-1.0.rst)
+E1                     f145716     3      GDS, ECO         -0.49     -7.6      n/a     0         n/a               corridor east of the reorder buffers,
+                                                                                                                   clock-slew 0.15 ns: 24 detoured nets at
+                                                                                                                   global route (-0.690 ns), routed -2.589 ns,
+                                                                                                                   ECO stage's repair -0.486 ns; own clock
+                                                                                                                   check fails, 2.741 ns and 0.640 ns
+                                                                                                                   (route-detours.rst)
+E2                     9d0e287     3      global route     n/a       n/a       n/a     732       n/a               wider gap (200 um) at the reorder
+                                                                                                                   buffers: overflow, rejected
+                                                                                                                   (route-detours.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Hold is the worst hold slack at the fast corner, before any hold repair up to
