@@ -98,3 +98,33 @@ their clock insertion figures are in doc/integration.rst.
 
 Release 1.0 is therefore not marked on runD: the design is not signed off,
 and a later whole run from a clean clone stands in for it.
+
+The rtl check's cause, found after runD
+---------------------------------------
+
+Synthesis (Yosys's opt_merge) merges two registers whose inputs are the
+same. Where the RTL held such a pair, the netlist has one register and the
+logic it feeds is simplified on the strength of the two being equal. The
+rtl check compares next states with the RTL's registers as free values, so
+it reads the pair as independent and finds the simplified logic to differ.
+Three such pairs, all holding the same value in every cycle, were found in
+the synthesized netlist of 565035d's RTL:
+
+- the merger's lane_q and turn_q (bit 0): both load the chosen lane in the
+  same cycle and reset to 0 in bit 0;
+- the interleaver's step_rest[0] and step_active[0]: both load bin 0 of the
+  pair and clear together; with them, the coder numbers of bin 0 for later
+  steps (step_coder[3:0]) were never read;
+- the interleaver's write_pick[0] and pending[0]: coder 0 is the lowest
+  whenever it is pending.
+
+The RTL now holds each value once (995c8b4 for the first two, 5b89ca3 for
+the third; doc/plan.rst, RTL freeze). ``signoff run --only rtl`` on a scratch
+configuration whose netlist was the dev build's floorplan of 995c8b4 still
+failed (153 registers and 96 reorder-buffer inputs, all fed by the third
+pair); on the synthesized netlist of 5b89ca3 (1_synth.odb) it passed, 6 of 6
+items, in 235 s. ``make function`` on 995c8b4 passed bench (16 of 16),
+coverage and mutants (the same two survivors, 4 and 17, which make
+mutant-proofs still proves). On 5b89ca3, make function passed the same way
+(bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with survivors 4 and 17),
+and make mutant-proofs passed on 995c8b4.
