@@ -127,4 +127,4 @@ items, in 235 s. ``make function`` on 995c8b4 passed bench (16 of 16),
 coverage and mutants (the same two survivors, 4 and 17, which make
 mutant-proofs still proves). On 5b89ca3, make function passed the same way
 (bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with survivors 4 and 17),
-and make mutant-proofs passed on 995c8b4.
+and make mutant-proofs passed on both.
