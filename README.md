@@ -4,49 +4,50 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Routed cowbird_enc, cells coloured by unit](runs/units.png)
 
-Routed database of run `runB-eco` (flow of commit 45996de, post-route ECO stage of c556cba; runB-eco2 differs in one clock net's wire), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
+Routed database of run `runD` after its post-route ECO stage (commit 565035d), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
 
 ## Status
 
-The design is **not signed off**, in either revision. No release has been made.
+The design is **not signed off**, in either revision, and release 1.0 is not marked.
 
-The routed design of record is run `runB-eco2`: a clean clone of 45996de taken through the flow to GDS (run `runB`), then through the post-route ECO stage (`make eco`) of c556cba (run `runB-eco`), and then through the open-net step that c94e89c added to that stage, run by hand with the recipe's commands (runs/post-route-eco.rst). The commits after 45996de changed only ECO scripts and make files until the RTL merge below. The stage took setup at slow from -3.59 ns to -0.45 ns and closed hold. Sign-off ran on runB-eco2 with `--only` every check except `drc` and `record` (runs/runB-eco2-signoff.txt): `SIGNOFF FAIL cowbird_enc (not signed off): 22 passed; failed: routing, lvs, parasitics; open: slack, electrical`. Routing, LVS and parasitics failed only on pending rows written for runB-eco's open clock net, which the open-net step mended; those rows are gone. What remains open there is setup (-0.451 ns on 24 endpoints), slew and load, and the clock skew of the own check. `drc` runs on its own on runB-eco's GDS and had not reported when this was written.
+The last whole run is `runD`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 565035d (runs/release-1.0.rst). It rebuilt everything from the committed files and repeated run runC-eco to the digit. Its base sign-off reported 22 checks passing (DRC's extra decks, goals, levels, faults and record had not reported), slack and electrical open, and clocks and rtl failing. The machine stopped before the ECO revision's sign-off and the own checks had reported, and its build did not survive, so runs/signoff.csv still holds older figures.
 
-The RTL on main has changed since: the interleaver and coder timing work (7da7dd1, merged in 2b117dc) reached +0.07 ns after the flow's placement repair, against -0.79 ns for its first attempt, and passes bench, coverage, mutants and both mutant proofs (runs/interleaver-timing.rst). Run `runC` takes main's RTL (c94e89c) through the flow. Routed, before its ECO stage, its clock tree meets both limits (insertion 2.451 ns, skew over both clocks 0.573 ns, flow SPEF) and no net is open. On sign-off's extraction its routed setup reads -3.709 ns (TNS -267 ns, against -3.594 ns and -612 ns in runB), and the ECO stage's repair ended at -1.409 ns (TNS -26 ns, 41 endpoints, worst into lane 0's `room` rule pick) on 723 changed cells, against -0.450 ns in runB. So the new RTL routes with far less total negative slack but a worse worst path, and its ECO result is worse than runB's; the merge was judged at placement, where separate placements of similar RTL differ by 0.5 to 1 ns, and whether to keep it is open. Its first `make eco` stopped at sign-off's parasitics check on the pending row written for runB-eco's open net. The second ran whole (run `runC-eco`): the open-net step found three clock nets (clock_trunk_3_net, clock_branch_1_net, clock_branch_3_net) in two pieces each after routing and mended them, and sign-off with `--only` then read setup -1.199 ns (52 endpoints, TNS -13.9 ns), hold met, 102 slew pins at slow, clock-pin slew 171 ps on 3 pins, with routing and parasitics passing (the rest of that run had not reported at this commit).
+Since runD:
 
-Figures below are from run `runB-eco2` unless the source says otherwise.
+- The rtl check's cause is found and fixed in the RTL (995c8b4, 5b89ca3): three register pairs always held equal values, synthesis merged each pair and simplified the logic behind it, and the check, which takes the RTL's registers as free values, read that logic as different. The RTL now holds each value once; `signoff run --only rtl` passes on the synthesized netlist of 5b89ca3, and bench, coverage, mutants and the mutant proofs pass on it.
+- The floorplan has a corridor east of the reorder buffers and the tree holds clock-pin slew to 0.15 ns on the estimate (f145716). In run E1 that took the routed setup on sign-off's extraction from -3.709 ns (runC) to -2.589 ns and the ECO stage's repair from -1.409 ns to -0.486 ns (TNS -7.6 ns), with 59 slew violations instead of 134 (runs/route-detours.rst). E1's tree fails the own clock check (core_clk insertion 2.741 ns, skew over both clocks 0.640 ns, flow SPEF), its latest sinks being the registers behind the new clock-slew buffers. E1 had no whole sign-off.
+
+Figures below are from run `runD` (commit 565035d) unless the source says otherwise.
 
 ### Base revision
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.451 ns at slow (24 of 15,978 endpoints, TNS -2.09 ns); -3.594 ns before the ECO stage | signoff slack, runB-eco2 |
-| hold | 40 ps uncertainty | +0.029 ns at fast, +0.080 ns at typical, +0.109 ns at slow, both modes (runB-eco, with one clock branch open: -0.031 ns) | signoff slack, runB-eco2 |
-| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 141 pins over at slow (worst 2.56 ns), 11 at typical, 2 SRAM inputs at fast; 6 SRAM outputs over 64 fF | signoff electrical, runB-eco2 |
-| parasitics, routing | every net whole, no router violation | pass (runB-eco: clock_lane_1_net open, mended by the open-net step) | signoff parasitics, routing, runB-eco2 |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.650 ns; skew over both clocks 0.818 ns; cfg_clk 2.254 ns (routed, flow SPEF). Main's RTL in runC before its ECO stage: 2.451 ns and 0.573 ns | scripts/clock_tree.tcl, runB-eco and runC |
-| clock-pin slew | 150 ps at typical | passes | signoff clocks, runB-eco2 |
-| IR drop | 3% per rail | 0.245% worst (2.94 mV) | signoff ir, runB-eco2 |
-| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench run `test=workload` |
-| size | about 31,500 instances (specification's estimate) | 59,915 cells at synthesis (runB's RTL), 71,141 placed in runB-eco; 60,488 at synthesis with 7da7dd1 (CI run of 43da1cd); doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup -1.199 ns at slow (52 of 16,302 endpoints, TNS -13.86 ns), worst lane 2's interleaver coder_select to span_over; E1 (f145716): -0.486 ns from the ECO stage's own timing | signoff slack, runD |
+| hold | 40 ps uncertainty | +0.037 ns at fast, +0.069 ns at typical, +0.084 ns at slow, both modes | signoff slack, runD |
+| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 102 pins over at slow (worst 2.233 ns), 23 at typical, 7 at fast (SRAM A_DIN over its 0.38 ns); 8 pins over their load limit (reorder B_DOUT[8] 83.2 fF against 64) | signoff electrical, runD |
+| clock-pin slew | 150 ps at typical | 171.3 ps on 3 of 7,723 pins (lane 1 coder 11's word_slot) | signoff clocks, runD |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.232 ns mean, 2.551 ns latest, cfg_clk 2.144 ns mean (sign-off SPEF, views' report); own check over both clocks not run in runD; runC, same tree: 2.451 ns and 0.573 ns | views-clocks and scripts/clock_tree.tcl |
+| equivalence | netlist equal to the RTL | equiv passes; rtl fails on 157 registers (the merged pairs above, fixed after runD) | signoff equiv, rtl, runD |
+| parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runD |
+| IR drop | 3% per rail | passes | signoff ir, runD |
+| DRC | clean | not reported in runD (machine stopped); passed in route7-signoff | signoff drc |
+| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench `test=workload`, make function on 5b89ca3 |
+| size | about 31,500 instances (specification's estimate) | about 60,500 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | flow/config.mk |
-| utilization | 53% at placement | 53.64% counted on the routed database | floorplan check, runB-eco |
-| aspect, pin sides | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 of 231 ports on their side | floorplan check, runB-eco |
-| scan | eight chains, balanced within one flop | 8 chains of 945 or 946 flops, 7,561 stitched | floorplan check, runB-eco |
-| hold buffers | under 8% of cell area | 629 buffers, 0.90% | scripts/hold_buffers.tcl, runB-eco |
-| DRC, LVS | clean | LVS passes; DRC of runB-eco's GDS had not reported (both passed in route7-signoff) | signoff lvs, runB-eco2; drc |
+| aspect, pin sides | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; every port on its side | floorplan check, runB-eco |
 
 ### ECO revision
 
-The revision was built by `make eco-revision` on runB-eco2 (run `runB-rev`, ECO scripts of c94e89c): 491 cells added and 585 resized, 86 of them moved, routed clean with no open net. Sign-off with `--only` every check except `drc` and `record` (runs/runB-rev-signoff.txt): `SIGNOFF FAIL cowbird_enc_eco (not signed off): 26 passed; failed: slack, electrical`, with frozen, equiv, rtl, LVS, routing and parasitics passing.
+The revision of runD was built by `make eco-revision` (its GDS step written by hand after a make ordering fault, fixed in ec469e2), and its views passed their Liberty check; its sign-off had not reported when the machine stopped. The last revision with a sign-off is `runB-rev` (on runB-eco2, c94e89c), with `--only` every check except drc and record (runs/runB-rev-signoff.txt): 26 passed, slack and electrical failed, frozen, equiv, rtl, LVS, routing and parasitics passing.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | hold | 60 ps uncertainty | +0.028 ns at fast, both modes | signoff slack, runB-rev |
-| max transition | 0.8 ns | 395 pins over at slow (worst 2.32 ns on lane 2's descriptor gate), 87 at typical, 24 at fast; 10 pins over 300 fF | signoff electrical, runB-rev |
+| max transition | 0.8 ns | 395 pins over at slow (worst 2.32 ns), 87 at typical, 24 at fast; 10 pins over 300 fF | signoff electrical, runB-rev |
 | instances added or moved | at most 4% of the base's | 491 added and 86 moved, 0.81% (585 resized) | scripts/eco_targets.tcl, runB-rev |
-| hold buffers | under 8% of cell area | 635 buffers, 0.91% | scripts/eco_targets.tcl, runB-rev |
-| setup at slow, both modes | zero or better | func -1.826 ns (lane 1 coder 15 holds_next to current_slot), shift +1.615 ns | signoff slack, runB-rev |
+| hold buffers | under 8% of cell area | 0.91% | scripts/eco_targets.tcl, runB-rev |
+| setup at slow, both modes | zero or better | func -1.826 ns, shift +1.615 ns | signoff slack, runB-rev |
 | equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass | signoff, runB-rev |
 
 The touched-instance list (eco/touched_instances.tsv) was written by `make eco-touched` from runB-eco2 and runB-rev.
@@ -55,7 +56,7 @@ The touched-instance list (eco/touched_instances.tsv) was written by `make eco-t
 
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors.
 - Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since three times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), and the interleaver and coder timing work (7da7dd1). On 7da7dd1 with the new vector of `test=skew`, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants` passes (16 bench items, coverage 99.54% of lines and 99.17% of branches, mutants 28 of 30 and 20 of 20). The two survivors change no output, proved by proofs/mutant_proof.py (`make mutant-proofs`), each proof seen to fail on an observable mutation.
-- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): insertion meets its limit routed (2.650 ns), cfg_clk is balanced to core_clk, and clock-pin slew passes sign-off.
+- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk; in runD insertion reads 2.232 ns mean and 2.551 ns latest for core_clk at slow on sign-off's extraction (clock-pin slew is open, above).
 - Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (1,237 cells and 2,628 nets in runB-eco, clean after four router iterations and two antenna rounds), ports buffered, and every open net found after routing routed again (scripts/open_nets.py, seen to find the one open net of runB-eco and none elsewhere).
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; static drop 0.245% at worst in runB-eco.
 - Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on the database of clean-585ef88 only.
@@ -63,12 +64,13 @@ The touched-instance list (eco/touched_instances.tsv) was written by `make eco-t
 
 ## Open (signoff/pending)
 
-- Setup at slow: -0.451 ns on 24 endpoints in runB-eco2, all in the interleaver and coders. Main's RTL (7da7dd1) met setup at placement but reads -1.409 ns after the ECO stage's repair in runC (before routing the changes), worst into the `room` rule pick.
-- Slew and load: 141 pins over 1.2 ns at slow and 6 SRAM outputs over their 64 fF limit. repair_design on routed nets judges its new wires by placement estimates.
-- Clock skew over both clocks 0.818 ns against 0.6 ns in runB-eco, the last_plane registers behind the tree's clock-slew buffers being the extremes; runC's tree (main's RTL) reads 0.573 ns before its ECO stage.
-- The ECO revision (runB-rev) misses transition (395 pins over 0.8 ns at slow) and setup (-1.826 ns in func, worse than the base's -0.451 ns, since the slew buffers and their routing add delay), and its DRC has not run.
-- DRC of runB-eco had not reported; runs/signoff.csv still holds the figures of route-pass2 (the record check fails until a whole run with `--record`).
-- Release 1.0 is not marked: no `make signoff` from a clean clone with both revisions has run.
+- Setup at slow: -1.199 ns on 52 endpoints in runD, all in the interleaver and coders (rule picks such as span_over and room). The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075). E1's floorplan corridor reaches -0.486 ns before sign-off.
+- Slew and load: 102 pins over 1.2 ns at slow and SRAM pins over their own limits in runD. repair_design on routed nets judges its new wires by placement estimates, so the longest routed nets stay over.
+- Clock-pin slew: 3 register clock pins at 171 ps against 150 ps at typical in runD, on a 1,100 um leaf of a coder's gated word clock. The tighter estimate of f145716 removes those in E1 but puts a buffer stage in front of some sinks, and the own clock check then fails on insertion (2.741 ns) and skew (0.640 ns).
+- The rtl check failed in runD; the RTL fix (995c8b4, 5b89ca3) passes it on the synthesized netlist, not yet on a routed one.
+- The ECO revision: its last sign-off (runB-rev) misses transition (395 pins over 0.8 ns at slow) and setup (-1.826 ns in func); runD's revision was not signed off.
+- DRC has not reported on a database of main's RTL; runs/signoff.csv still holds the figures of route-pass2 (the record check fails until a whole run with `--record` completes).
+- Release 1.0 is not marked: no `make signoff` from a clean clone has completed with both revisions.
 
 ## Weaknesses
 
