@@ -55,7 +55,7 @@ The touched-instance list (eco/touched_instances.tsv) was written by `make eco-t
 ## Closed
 
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors.
-- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since three times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), and the interleaver and coder timing work (7da7dd1). On 7da7dd1 with the new vector of `test=skew`, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants` passes (16 bench items, coverage 99.54% of lines and 99.17% of branches, mutants 28 of 30 and 20 of 20). The two survivors change no output, proved by proofs/mutant_proof.py (`make mutant-proofs`), each proof seen to fail on an observable mutation.
+- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). On 5b89ca3, `make function` (`signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants`) passes: 16 bench items, coverage 3 of 3, mutants 2 of 2 with two survivors, which change no output, as proofs/mutant_proof.py proves (`make mutant-proofs`), each proof seen to fail on an observable mutation.
 - Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk; in runD insertion reads 2.232 ns mean and 2.551 ns latest for core_clk at slow on sign-off's extraction (clock-pin slew is open, above).
 - Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (1,237 cells and 2,628 nets in runB-eco, clean after four router iterations and two antenna rounds), ports buffered, and every open net found after routing routed again (scripts/open_nets.py, seen to find the one open net of runB-eco and none elsewhere).
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; static drop 0.245% at worst in runB-eco.
