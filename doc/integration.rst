@@ -7,9 +7,10 @@ revisions with the same outline, pins and supply straps. This note gives
 what the chip must provide at the block's boundary and what it can rely on
 there.
 
-Figures taken from a layout are those of run runD, the release 1.0 build
-of commit 565035d (runs/release-1.0.rst), unless a paragraph names another
-run. Release 1.0 is not signed off: the base revision misses setup by
+Figures taken from a layout are those of run runD, a whole build and
+sign-off from a clean clone of commit 565035d that the machine's stop cut
+short (runs/release-1.0.rst), unless a paragraph names another run. Release
+1.0 is not marked, and the design is not signed off. In runD the base revision misses setup by
 1.2 ns at the slow corner, 102 pins exceed the slew limit, three register
 clock pins exceed the clock slew limit, and sign-off's comparison of the
 final netlist with the RTL fails; the README lists each open item.
@@ -120,7 +121,7 @@ The top balances the wavelet block and the DMA against the insertion delay
 below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
 propagated clocks, sign-off's parasitics of each corner and no derate (run
-runD, the release 1.0 build of commit 565035d, ``make views-clocks`` for
+runD, on commit 565035d, ``make views-clocks`` for
 each revision). Port budgets count from the mean. The timing models give
 the insertion as write_timing_model computes it, without the port's driver.
 
