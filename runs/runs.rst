@@ -109,9 +109,32 @@ E1                     f145716     3      GDS, ECO         -0.49     -7.6      n
 E2                     9d0e287     3      global route     n/a       n/a       n/a     732       n/a               wider gap (200 um) at the reorder
                                                                                                                    buffers: overflow, rejected
                                                                                                                    (route-detours.rst)
+runH                   91d89d3     3      GDS, sign-off    -0.47     -4.8      +0.05   0         n/a               release run, clean clone, make signoff
+                                                                                                                   --record: base slack and electrical open,
+                                                                                                                   clocks and rtl pass; own clock check fails
+                                                                                                                   on the ECO database, 2.628 ns and 0.822 ns
+                                                                                                                   (release-1.0.rst)
+E3                     a2988ec+    3      GDS              -0.65     -17.4     n/a     0         n/a               runH's placement; clock-pin slew groups on
+                                                                                                                   a copy of their leaf driver: routed tree
+                                                                                                                   2.671 ns, 0.867 ns, no gain
+                                                                                                                   (clock-gates.rst)
+E4                     a2988ec+    3      global route     -0.64     -18.7     n/a     0         n/a               gates FIRM for the tree builder: 3.236 ns,
+                                                                                                                   1.163 ns on the estimate, rejected
+                                                                                                                   (clock-gates.rst)
+E5                     a2988ec+    3      global route     -0.61     -15.0     n/a     0         n/a               gate buffers follow the moved gates, clone
+                                                                                                                   balanced apart: 2.597 ns, 0.532 ns on the
+                                                                                                                   estimate (clock-gates.rst)
+E6                     a2988ec+    3      global route     -0.62     -17.0     n/a     0         n/a               E5 and gate copies per register group:
+                                                                                                                   0.694 ns over both clocks (copies of one
+                                                                                                                   register run early) (clock-gates.rst)
+E6b                    a2988ec+    3      global route     -0.69     -19.9     n/a     0         n/a               E6, no copy for a register alone: 2.421
+                                                                                                                   ns, 0.423 ns on the estimate
+                                                                                                                   (clock-gates.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
-Hold is the worst hold slack at the fast corner, before any hold repair up to
+Runs E3 to E6b give scripts/grt_timing.tcl's setup on global-route
+parasitics (slow corner), all from runH's placed database; run runH gives
+sign-off's figures after the post-route ECO stage. Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
 run trial-tree on. Overflow is the number of overflowing gcells at the end
 of global routing (yes where the incremental route after a repair ended
