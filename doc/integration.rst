@@ -9,11 +9,15 @@ there.
 
 Figures taken from a layout are those of run runD, a whole build and
 sign-off from a clean clone of commit 565035d that the machine's stop cut
-short (runs/release-1.0.rst), unless a paragraph names another run. Release
-1.0 is not marked, and the design is not signed off. In runD the base revision misses setup by
-1.2 ns at the slow corner, 102 pins exceed the slew limit, three register
-clock pins exceed the clock slew limit, and sign-off's comparison of the
-final netlist with the RTL fails; the README lists each open item.
+short (runs/release-1.0.rst), unless a paragraph names another run. The
+later run runH (commit 91d89d3, RTL of 5b89ca3) rebuilt both revisions and
+signed most of them off, but its hand-off views were not built, so the
+clock tables below stay runD's; runH's own clock check reads core_clk's
+latest sink at 2.628 ns at slow (runD's views: 2.551 ns). Release 1.0 is not
+marked, and the design is not signed off. In runH the base revision misses
+setup by 0.47 ns at the slow corner and 88 pins exceed the slew limit, and
+the ECO revision misses setup by 0.45 ns and its 0.8 ns transition limit on
+270 pins; the README lists each open item.
 
 Revisions
 ---------

@@ -1,5 +1,121 @@
-Release 1.0: make signoff from a clean clone (run runD)
-========================================================
+Release 1.0: make signoff from a clean clone (runs runD and runH)
+==================================================================
+
+Run runH
+--------
+
+Run ``runH`` is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh
+clone of commit 91d89d3, with build/ a link to an empty cache folder, started
+at 12:12 UTC. 91d89d3 holds the RTL of 5b89ca3 (the register pairs that
+synthesis merged are gone) and the floorplan corridor and 0.15 ns clock-pin
+slew estimate of f145716 (run E1). The flow, at its pinned eight threads,
+reached GDS at 14:14 (detailed routing 42 minutes to zero violations, then
+the antenna pass). The post-route ECO stage, timed on sign-off's extraction
+of the routed database, started from -1.744 ns (TNS -164.0 ns, 307 slew
+and 5 capacitance violations) and its own report after repair read -0.350 ns
+(TNS -2.05 ns, 68 slew, 5 capacitance); it changed 704 cells, buffered 30 SRAM
+outputs and four scan input ports, rerouted 1,464 nets, and its open-net step
+found and routed clock_trunk_3_net, clock_trunk_4_net and clock_branch_2_net
+again, with none left.
+
+Base revision (from the command's output)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  design, size, structure, parasitics, equiv, crossings, grid,
+          placement, antenna, bench (16 of 16), coverage, corners, macros,
+          exceptions, clocks (16 of 16), constrained, sdc, gatesim (24 of
+          24), routing, power, rtl (6 of 6), mutants, ir, lvs (12 of 12)
+    OPEN  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 88 pins over; worst gen_lane[0].u_lane/
+             u_interleaver/_06932_/D 2.011 ns (at most 1.2)
+        fail slew/func/typ_1p20V_25C: 7 pins over; worst gen_lane[0].u_lane/
+             u_bank/u_macro/A_DIN[20] 0.6107 ns (at most 0.476)
+        fail slew/func/fast_1p32V_m40C: 6 pins over; worst gen_lane[0].u_lane/
+             u_bank/u_macro/A_DIN[20] 0.4923 ns (at most 0.38)
+        (the same in shift mode)
+    OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.46563 ns (at least 0),
+             gen_lane[1].u_lane/u_interleaver/gen_coder[15].u_coder/fill_q[1]
+             to gen_lane[1].u_lane/u_interleaver/words_reserved[8];
+             25 of 16281 endpoints miss, by 4.825 ns in all
+    N/A   lock (no lock beside the clone), rebuilt, frozen
+
+When this record was written (17:30 UTC, 5 h 18 min after the start), the
+base sign-off had not yet reported drc (the extra rule decks were running),
+goals, levels, faults and record, so runs/signoff.csv is not rewritten by
+runH; the own checks of both revisions run after both sign-offs and had not
+started.
+
+Worst slack of each mode and corner, read from sign-off's reports
+(build/signoff/cowbird_enc/timing/MODE/CORNER/setup.rpt and hold.rpt):
+
+=====  ===============  ==========  =========
+mode   corner           setup (ns)  hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  -0.466      +0.094
+func   typ_1p20V_25C    +1.909      +0.074
+func   fast_1p32V_m40C  +2.575      +0.046
+shift  slow_1p08V_125C  +1.956      +0.094
+shift  typ_1p20V_25C    +4.444      +0.074
+shift  fast_1p32V_m40C  +5.845      +0.046
+=====  ===============  ==========  =========
+
+All 25 failing endpoints are in lane 1's interleaver and start at coder 15's
+fill_q[1]: words_reserved[8:6], over_budget and room. The slew misses at
+typical and fast are all SRAM data inputs of the lane 0 and lane 1 banks.
+Lane 0's A_DIN[20] hangs on a write-data net that reaches all three banks;
+its last buffer (wire8392, sg13g2_buf_8) stands at y 1,115 um, in lane 2's
+strip, and the pin at y 431 um. These are the nets that
+scripts/grt_timing.tcl lists as detoured at global routing (net8354 and its
+neighbours, 120 fF placed against 260 to 320 fF routed).
+
+Clock tree (own check, scripts/clock_tree.tcl, run by hand on runH's
+databases while the sign-offs ran): 2.654 ns and 0.854 ns on the routed
+database before the ECO stage (flow SPEF), 2.770 ns and 0.880 ns on
+sign-off's SPEF of the same database, 2.628 ns and 0.822 ns on the ECO
+database (flow SPEF), against 2.7 ns and 0.6 ns; the cause is in
+runs/clock-gates.rst.
+
+ECO revision
+~~~~~~~~~~~~
+
+``make eco-revision`` built the revision from runH's ECO database, timed on
+sign-off's extraction of it: under the revision's constraints the base read
+4,109 slew violations, the script changed 1,368 cells and rerouted 2,757
+nets, and the open-net step left none open. Its sign-off
+(signoff/cowbird_enc_eco.toml, started 16:45) had reported, by 17:30:
+
+::
+
+    PASS  design, size, structure, placement, bench, antenna, crossings, grid,
+          equiv, parasitics, corners, macros, coverage, exceptions,
+          constrained, clocks, sdc, gatesim, frozen (6 of 6), power, routing,
+          rtl (6 of 6), mutants, ir
+    OPEN  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 270 pins over; worst gen_lane[0].u_lane/
+             u_interleaver/_07092_/B 1.856 ns (at most 0.8)
+        fail slew/func/typ_1p20V_25C: 17 pins over; worst the same pin, 1.077 ns
+        fail slew/func/fast_1p32V_m40C: 6 pins over; worst gen_lane[0].u_lane/
+             u_bank/u_macro/A_DIN[20] 0.4928 ns (at most 0.38)
+        (the same in shift mode)
+    OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.45111 ns, the same path as the
+             base's; 34 of 16281 endpoints miss, by 6.25 ns in all
+
+Hold passes with the revision's 60 ps: +0.017 ns at fast, +0.049 ns at
+typical, +0.066 ns at slow in both modes; shift setup +2.355 ns. lvs, drc,
+goals, levels, faults and record had not reported.
+
+The revision's own targets (scripts/eco_targets.tcl, run by hand on the two
+databases with no sign-off report yet, so its setup item failed for want of
+one): 522 instances added and 99 moved, 0.86% of the base's 71,952 (872
+resized), and 575 hold buffers, 0.82% of standard-cell area; both pass.
+
+
+Run runD
+--------
 
 Run ``runD`` is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh
 clone of commit 565035d, with build/ a link to an empty cache folder. It
@@ -17,7 +133,7 @@ cells and its open-net step mended the same three clock nets
 (clock_trunk_3_net, clock_branch_1_net, clock_branch_3_net).
 
 Base revision
--------------
+~~~~~~~~~~~~~
 
 From the command's output (the open items are those of signoff/pending at
 565035d):
@@ -54,7 +170,7 @@ The clock-pin slew of runC-eco was not yet a pending row at 565035d, so
 clocks reads FAIL rather than OPEN.
 
 The rtl check
--------------
+~~~~~~~~~~~~~
 
 rtl had not reported on main's RTL before: runC-eco's sign-off was stopped
 before it, and the runs that passed it (runB-rev, clean-585ef88) had the
@@ -83,7 +199,7 @@ have no partner. The setting was not kept. The item stays open in
 signoff/pending; the RTL before 7da7dd1 passed the check.
 
 What did not report
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The machine that held runD was shut down during the run, and its build
 folder did not survive. By then the base revision's sign-off had not yet
@@ -100,7 +216,7 @@ Release 1.0 is therefore not marked on runD: the design is not signed off,
 and a later whole run from a clean clone stands in for it.
 
 The rtl check's cause, found after runD
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis (Yosys's opt_merge) merges two registers whose inputs are the
 same. Where the RTL held such a pair, the netlist has one register and the

@@ -4,34 +4,32 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Routed cowbird_enc, cells coloured by unit](runs/units.png)
 
-Routed database of run `runD` after its post-route ECO stage (commit 565035d), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
+Routed database of run `runH` after its post-route ECO stage (commit 91d89d3), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
 
 ## Status
 
-The design is **not signed off**, in either revision, and release 1.0 is not marked.
+The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runH`, the whole `make signoff` from a clean clone of 91d89d3, had not completed when this was written (17:40 UTC): the base revision's sign-off had not yet reported drc, goals, levels, faults and record, the ECO revision's not lvs, drc, goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes; the own clock check fails on runH's databases (run by hand).
 
-The last whole run is `runD`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 565035d (runs/release-1.0.rst). It rebuilt everything from the committed files and repeated run runC-eco to the digit. Its base sign-off reported 22 checks passing (DRC's extra decks, goals, levels, faults and record had not reported), slack and electrical open, and clocks and rtl failing. The machine stopped before the ECO revision's sign-off and the own checks had reported, and its build did not survive, so runs/signoff.csv still holds older figures.
+The figures below come from run `runH`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 91d89d3 (runs/release-1.0.rst), unless the source says otherwise. 91d89d3 has the RTL of 5b89ca3 and the flow of f145716; later commits change records, documents and signoff/pending only, except where the list below says otherwise.
 
-Since runD:
+Since runH was cloned:
 
-- The rtl check's cause is found and fixed in the RTL (995c8b4, 5b89ca3): three register pairs always held equal values, synthesis merged each pair and simplified the logic behind it, and the check, which takes the RTL's registers as free values, read that logic as different. The RTL now holds each value once; `signoff run --only rtl` passes on the synthesized netlist of 5b89ca3, and bench, coverage, mutants and the mutant proofs pass on it.
-- The floorplan has a corridor east of the reorder buffers and the tree holds clock-pin slew to 0.15 ns on the estimate (f145716). In run E1 that took the routed setup on sign-off's extraction from -3.709 ns (runC) to -2.589 ns and the ECO stage's repair from -1.409 ns to -0.486 ns (TNS -7.6 ns), with 59 slew violations instead of 134 (runs/route-detours.rst). E1's tree fails the own clock check (core_clk insertion 2.741 ns, skew over both clocks 0.640 ns, flow SPEF), its latest sinks being the registers behind the new clock-slew buffers. E1 had no whole sign-off.
-
-Figures below are from run `runD` (commit 565035d) unless the source says otherwise.
+- The clock tree's skew has a found cause (runs/clock-gates.rst): the four last_plane registers of each lane lie 1,500 um from the other 53 registers of their descriptor gate, and the tree builder moves such a gate to the middle of its registers or clones it and leaves the clone without a tree; those registers are the latest and the earliest of the 7,614 sinks. Trial E6b gives every gate whose registers lie in groups more than 300 um apart a copy at each further group (70 gates, 72 copies) and moves the large gates' buffers after their gates: on runH's placement the own check then reads 2.421 ns and 0.423 ns over both clocks on the placement estimate, against runH's 2.602 ns and 0.616 ns there. The change is in the flow since the commit that brought it (flow/clock_trunk.tcl, flow/cts_repair.tcl, doc/plan.rst, Clock tree), judged at global routing only: setup on global routes read -0.694 ns against runH's -0.568 ns there. E6b's detailed routing had not finished when this was written, so its routed tree is not measured, and no whole run has used the change.
+- The post-route ECO stage's slew repair leaves SRAM data inputs over the macro's limit because the write-data nets reach all three banks and their buffers stand far from the pins. Trial E7 buffers each such SRAM input beside its pin. Its ECO stage buffered 31 inputs and reported the same setup as runH's before legalization (-0.350 ns) with 60 slew violations against 68; its rerouting had not finished after an hour at two threads and it was stopped, so it has no sign-off figure. It stays a patch (runs/trials), not in the flow.
 
 ### Base revision
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup -1.199 ns at slow (52 of 16,302 endpoints, TNS -13.86 ns), worst lane 2's interleaver coder_select to span_over; E1 (f145716): -0.486 ns from the ECO stage's own timing | signoff slack, runD |
-| hold | 40 ps uncertainty | +0.037 ns at fast, +0.069 ns at typical, +0.084 ns at slow, both modes | signoff slack, runD |
-| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 102 pins over at slow (worst 2.233 ns), 23 at typical, 7 at fast (SRAM A_DIN over its 0.38 ns); 8 pins over their load limit (reorder B_DOUT[8] 83.2 fF against 64) | signoff electrical, runD |
-| clock-pin slew | 150 ps at typical | 171.3 ps on 3 of 7,723 pins (lane 1 coder 11's word_slot) | signoff clocks, runD |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.232 ns mean, 2.551 ns latest, cfg_clk 2.144 ns mean (sign-off SPEF, views' report); own check over both clocks not run in runD; runC, same tree: 2.451 ns and 0.573 ns | views-clocks and scripts/clock_tree.tcl |
-| equivalence | netlist equal to the RTL | equiv passes; rtl fails on 157 registers (the merged pairs above, fixed after runD) | signoff equiv, rtl, runD |
-| parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runD |
-| IR drop | 3% per rail | passes | signoff ir, runD |
-| DRC | clean | not reported in runD (machine stopped); passed in route7-signoff | signoff drc |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.466 ns at slow (25 of 16,281 endpoints, TNS -4.83 ns), all in lane 1's interleaver, coder 15's fill_q[1] to words_reserved; shift +1.956 ns | signoff slack, runH |
+| hold | 40 ps uncertainty | +0.046 ns at fast, +0.074 ns at typical, +0.094 ns at slow, both modes | signoff slack, runH |
+| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 88 pins over at slow (worst 2.011 ns, a lane 0 interleaver gate), 7 at typical and 6 at fast (SRAM A_DIN of lanes 0 and 1, worst 0.611 ns against 0.476 ns at typical); no load miss | signoff electrical, runH |
+| clock-pin slew | 150 ps at typical | passes | signoff clocks, runH |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk latest 2.628 ns, skew over both clocks 0.822 ns (flow SPEF of the ECO database); 2.770 ns and 0.880 ns on sign-off's SPEF of the routed database before the ECO stage | scripts/clock_tree.tcl, runH |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | signoff equiv, rtl, runH |
+| parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runH |
+| IR drop | 3% per rail | passes | signoff ir, runH |
+| DRC | clean | not reported when this was written (runH's base sign-off was in its extra rule decks); passed in route7-signoff | signoff drc, runH |
 | throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench `test=workload`, make function on 5b89ca3 |
 | size | about 31,500 instances (specification's estimate) | about 60,500 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | flow/config.mk |
@@ -39,41 +37,42 @@ Figures below are from run `runD` (commit 565035d) unless the source says otherw
 
 ### ECO revision
 
-The revision of runD was built by `make eco-revision` (its GDS step written by hand after a make ordering fault, fixed in ec469e2), and its views passed their Liberty check; its sign-off had not reported when the machine stopped. The last revision with a sign-off is `runB-rev` (on runB-eco2, c94e89c), with `--only` every check except drc and record (runs/runB-rev-signoff.txt): 26 passed, slack and electrical failed, frozen, equiv, rtl, LVS, routing and parasitics passing.
+`make eco-revision` built the revision of runH from its ECO database (1,368 cells changed, 2,757 nets rerouted). Its sign-off had reported all but lvs, drc, goals, levels, faults and record when this was written (runs/release-1.0.rst); the own targets were read by hand with scripts/eco_targets.tcl.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| hold | 60 ps uncertainty | +0.028 ns at fast, both modes | signoff slack, runB-rev |
-| max transition | 0.8 ns | 395 pins over at slow (worst 2.32 ns), 87 at typical, 24 at fast; 10 pins over 300 fF | signoff electrical, runB-rev |
-| instances added or moved | at most 4% of the base's | 491 added and 86 moved, 0.81% (585 resized) | scripts/eco_targets.tcl, runB-rev |
-| hold buffers | under 8% of cell area | 0.91% | scripts/eco_targets.tcl, runB-rev |
-| setup at slow, both modes | zero or better | func -1.826 ns, shift +1.615 ns | signoff slack, runB-rev |
-| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass | signoff, runB-rev |
+| hold | 60 ps uncertainty | +0.017 ns at fast, +0.049 ns at typical, +0.066 ns at slow, both modes | signoff slack, runH |
+| max transition | 0.8 ns | 270 pins over at slow (worst 1.856 ns), 17 at typical, 6 at fast (SRAM A_DIN over its 0.38 ns); no load miss | signoff electrical, runH |
+| instances added or moved | at most 4% of the base's | 522 added and 99 moved, 0.86% of 71,952 (872 resized) | scripts/eco_targets.tcl by hand, runH |
+| hold buffers | under 8% of cell area | 575, 0.82% | scripts/eco_targets.tcl by hand, runH |
+| setup at slow, both modes | zero or better | func -0.451 ns (34 endpoints), shift +2.355 ns | signoff slack, runH |
+| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass | signoff, runH |
 
-The touched-instance list (eco/touched_instances.tsv) was written by `make eco-touched` from runB-eco2 and runB-rev.
+The touched-instance list (eco/touched_instances.tsv) was written by `make eco-touched` from runB-eco2 and runB-rev; it is not rewritten from runH's databases, so `make check-eco-touched` fails on runH until it is.
 
 ## Closed
 
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors.
-- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). On 5b89ca3, `make function` (`signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants`) passes: 16 bench items, coverage 3 of 3, mutants 2 of 2 with two survivors, which change no output, as proofs/mutant_proof.py proves (`make mutant-proofs`), each proof seen to fail on an observable mutation.
-- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk; in runD insertion reads 2.232 ns mean and 2.551 ns latest for core_clk at slow on sign-off's extraction (clock-pin slew is open, above).
-- Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (1,237 cells and 2,628 nets in runB-eco, clean after four router iterations and two antenna rounds), ports buffered, and every open net found after routing routed again (scripts/open_nets.py, seen to find the one open net of runB-eco and none elsewhere).
-- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; static drop 0.245% at worst in runB-eco.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on the database of clean-585ef88 only.
+- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). In runH's sign-off bench (16 of 16), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
+- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk; clock-pin slew passes sign-off in runH (f145716 holds it to 0.15 ns on the estimate). Insertion and skew are open (below).
+- Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (704 cells and 1,464 nets in runH), ports and SRAM outputs buffered, and every open net found after routing routed again (three clock nets in runH, none left; scripts/open_nets.py).
+- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runH.
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on the databases of clean-585ef88 and runD, not on runH's.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets.
 
 ## Open (signoff/pending)
 
-- Setup at slow: -1.199 ns on 52 endpoints in runD, all in the interleaver and coders (rule picks such as span_over and room). The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075). E1's floorplan corridor reaches -0.486 ns before sign-off.
-- Slew and load: 102 pins over 1.2 ns at slow and SRAM pins over their own limits in runD. repair_design on routed nets judges its new wires by placement estimates, so the longest routed nets stay over.
-- Clock-pin slew: 3 register clock pins at 171 ps against 150 ps at typical in runD, on a 1,100 um leaf of a coder's gated word clock. The tighter estimate of f145716 removes those in E1 but puts a buffer stage in front of some sinks, and the own clock check then fails on insertion (2.741 ns) and skew (0.640 ns).
-- The rtl check failed in runD; the RTL fix (995c8b4, 5b89ca3) passes it on the synthesized netlist, not yet on a routed one.
-- The ECO revision: its last sign-off (runB-rev) misses transition (395 pins over 0.8 ns at slow) and setup (-1.826 ns in func); runD's revision was not signed off.
-- DRC has not reported on a database of main's RTL; runs/signoff.csv still holds the figures of route-pass2 (the record check fails until a whole run with `--record` completes).
-- Release 1.0 is not marked: no `make signoff` from a clean clone has completed with both revisions.
+- Setup at slow: -0.466 ns on 25 endpoints in runH, all in lane 1's interleaver (rule picks from coder 15 to words_reserved, over_budget and room). The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075); it took runH from -1.744 ns to its final figure.
+- Slew: 88 pins over 1.2 ns at slow in runH, and SRAM data inputs over the macro's own limit at typical and fast. repair_design on routed nets judges its new wires by placement estimates, so the longest routed nets stay over; trial E7 treats the SRAM inputs.
+- Clock insertion and skew (own check): 2.628 ns and 0.822 ns in runH against 2.7 ns and 0.6 ns, from the descriptor gates' split registers; trial E6b addresses the cause.
+- The ECO revision: in runH, setup -0.451 ns in func (34 endpoints, the base's own path) and 270 pins over 0.8 ns at slow, 17 at typical, 6 SRAM inputs at fast; hold, frozen, equiv, rtl and routing pass; lvs and drc had not reported.
+- The record check: runs/signoff.csv is rewritten only by a whole run with `--record` that completes. runH's had not completed when this was written, so the file still holds the figures of route-pass2 and the record check fails.
 
 ## Weaknesses
 
+- The tree builder's clone of lane 1's descriptor gate in runH is named in the flow's SPEF and in sign-off's extraction by names that the database does not have (STA-1648 and STA-1650, 19 lines), so STA reads that net without its wire; the clock figures of runH carry that error, and whether sign-off's timing checks carry it too was not traced. With the gate copies of the flow since runH the builder cloned no gate (trial E6b).
+- The placement estimate read runH's routed clock spread (0.854 ns) as 0.616 ns; trial E6b is judged on that estimate only.
+- The trials E3 to E7 ran at four threads (E3 six, E7 two) from runH's placed database, which runH made at eight, so their figures are not those a whole run at the pinned eight threads would give.
 - The gate-term proof for the RTL before 7da7dd1 (cc4c60b) holds only under four assumptions on the lane's environment, not proved on the block. Its mutant is not drawn on 7da7dd1, and the proof was removed with it.
 - The cycle difference once seen in `test=fullbuffer` with the first interleaver attempt did not come back in four seeds; we take it to have come from a scratch monitor, which is not proved.
 - The core reset's last synchronizer stage drives every synchronous clear across the die; copying it per region failed the crossings check (one first stage may feed only one flop), so those paths stay long.
