@@ -840,6 +840,17 @@ gated registers:
   taps, behind a buffer of their own. Each lane gate (790 registers spread
   over its whole strip) sits at its branch point and drives one tap per
   column through an sg13g2_buf_16.
+- A gate whose registers lie in groups more than 300 um apart (single
+  linkage) gets a copy of itself at the centre of each further group of two
+  or more registers, with the same clock, enable and test enable, before the
+  tree is built: 70 gates and 72 copies on the placement of run runH, most of
+  them word gates whose three word_slot registers sit away from the other
+  eight, and the three descriptor gates, whose four last_plane registers lie
+  1,500 um from the other 53. The tree builder moves each gate that drives
+  one of its root nets to the middle of its registers; after it, the buffer
+  ahead of each large gate moves beside its gate again, and a gate that the
+  builder cloned gets a buffer and a balance group of its own
+  (runs/clock-gates.rst).
 - After the tree is built, each of these groups is delayed to the mean
   arrival of the gated registers by sg13g2_buf_4 stages of about 0.13 ns.
 - cfg_clk gets its own trunk to its registers and is delayed the same way,

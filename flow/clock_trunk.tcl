@@ -177,6 +177,98 @@ variable strip_height [expr {($core_top - $core_bottom - $south_band) / $lanes}]
 variable rows [expr {$lanes + 1}]
 variable column_width [expr {($core_right - $core_left) / $columns}]
 
+# GATES WHOSE REGISTERS LIE APART
+# The placer puts a gate's registers beside the logic that reads them, and
+# some gates' registers end up in groups far apart: each lane's descriptor
+# gate has 53 registers at the east end of its strip and four (last_plane)
+# 1,500 um west of them, and most coders' word gates have three registers
+# (word_slot) some hundreds of um from the other eight (run runH, 71 gates
+# with groups more than 300 um apart). One leaf across such a gap gives
+# those clock pins a long wire, slow edges and a late arrival (the clock pins
+# at 171 ps of runD were word_slot registers on a 1,100 um leaf), and the
+# tree builder moves such a gate to the middle of all its registers, or
+# clones it and leaves the clone's net without a tree (runH). So each group
+# but the largest gets a copy of its gate, with the same inputs, at the
+# group's centre. Copies of a clock gate are equal to it in every cycle: the
+# same clock, enable and test enable reach each copy's latch.
+variable split_gap 300.0
+
+proc register_groups {iterms gap} {
+    set count [llength $iterms]
+    set points [lmap iterm $iterms {inst_point [$iterm getInst]}]
+    set label {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend label $i
+    }
+    # single linkage on Manhattan distance
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $points $i] xi yi
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $points $j] xj yj
+                if {abs($xi - $xj) + abs($yi - $yj) > $gap} continue
+                set a [lindex $label $i]
+                set b [lindex $label $j]
+                if {$a != $b} {
+                    set low [expr {min($a, $b)}]
+                    lset label $i $low
+                    lset label $j $low
+                    set changed 1
+                }
+            }
+        }
+    }
+    set groups [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend groups [lindex $label $i] [lindex $iterms $i]
+    }
+    lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]
+}
+
+set gate_copies 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set loads [loads_of [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] < 2 || [llength $loads] > $lane_gate_fanout} continue
+    set groups [register_groups $loads $split_gap]
+    if {[llength $groups] < 2 || [llength [lindex $groups 1]] < 2} continue
+    incr split_gates
+    foreach group [lrange $groups 1 end] {
+        # A copy driving one register has no tree below it and runs early
+        # (two such registers at 1.83 ns against 2.07 ns of the rest, trial
+        # E6): a register alone stays on its gate's leaf.
+        if {[llength $group] < 2} continue
+        set name clock_split_$gate_copies
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        if {$copy eq "NULL"} {
+            utl::error FLW 980 "Clock gate copy $name could not be made: the name is taken."
+        }
+        lassign [free_point {*}[centroid $group]] x y
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK GATE SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                utl::error FLW 981 "Clock gate [$inst getName] has nothing on $pin."
+            }
+            [$copy findITerm $pin] connect $net
+        }
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$copy findITerm GCLK] connect $output
+        incr gate_copies
+    }
+}
+global_connect
+utl::info FLW 982 "Clock gates with registers more than $split_gap um apart: $split_gates, given $gate_copies copies."
+
 # SINKS OF core_clk
 # The port net reaches the ungated registers, the SRAM clock pins and the
 # clock gates. Gates with large trees hang on the branches, one level above
@@ -462,5 +554,74 @@ proc balance {stage_delay} {
     }
     global_connect
     return $added
+}
+
+# GATES THAT THE TREE BUILDER MOVED OR CLONED
+# Before it builds, the tree builder moves every clock gate that drives one of
+# its root nets to the middle of that gate's registers, and where the
+# registers lie in groups a long wire apart it clones the gate for each
+# further group (TritonCTS, cloneClockGaters). A large gate's buffer, which
+# the trunk put beside the gate, then lies far from it, and a clone hangs on
+# that buffer's net too. In run runH lane 0's descriptor gate moved 720 um
+# west of its buffer (a sg13g2_buf_4 then drove 0.19 pF with 0.31 ns of
+# slew), and a clone of lane 1's descriptor gate, 1,450 um west of the gate's
+# buffer, drove four registers with no tree; on sign-off's extraction those
+# registers were the latest (2.770 ns) and the earliest (1.890 ns) of
+# core_clk's 7,614 sinks. Here each large gate's buffer moves beside its
+# gate, and each clone gets a buffer of its own beside it, on the same
+# branch, with its registers as a balance group of their own.
+proc follow_moved_gates {} {
+    variable register_roots
+    variable register_sinks
+    variable delay_cell
+    set block [ord::get_db_block]
+    set moved 0
+    set cloned 0
+    dict for {group root_name} $register_roots {
+        if {![string match clock_gate_* $group]} continue
+        set root [$block findNet $root_name]
+        if {$root eq "NULL"} {
+            utl::error FLW 976 "Clock gate group $group has no net $root_name."
+        }
+        set buffer [[driver_of $root] getInst]
+        set original ""
+        set clones {}
+        foreach iterm [loads_of $root] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+            if {[string match clone_* [$inst getName]]} {
+                lappend clones $iterm
+            } else {
+                set original $iterm
+            }
+        }
+        if {$original eq ""} {
+            utl::error FLW 977 "Clock gate group $group has no gate of its own on $root_name."
+        }
+        lassign [free_point {*}[inst_point [$original getInst]]] x y
+        $buffer setLocation [dbu $x] [dbu $y]
+        incr moved
+        set branch [[$buffer findITerm A] getNet]
+        foreach iterm $clones {
+            set clone [$iterm getInst]
+            set name ${group}_clone_$cloned
+            set clone_root [buffer_loads $branch [list $iterm] $delay_cell [inst_point $clone] $name 0]
+            set clone_registers [loads_of [[$clone findITerm GCLK] getNet]]
+            dict set register_roots $name [$clone_root getName]
+            dict set register_sinks $name $clone_registers
+            set kept {}
+            foreach sink [dict get $register_sinks $group] {
+                if {[lsearch -exact $clone_registers $sink] < 0} {
+                    lappend kept $sink
+                }
+            }
+            dict set register_sinks $group $kept
+            incr cloned
+            utl::info FLW 978 "Clock gate clone [$clone getName] has a buffer of its own ($name) and\
+                [llength $clone_registers] registers balanced apart."
+        }
+    }
+    global_connect
+    utl::info FLW 979 "Clock gate buffers moved beside their gates: $moved; clones given a buffer: $cloned."
 }
 }

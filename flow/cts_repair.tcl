@@ -4,6 +4,12 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# GATES THAT THE TREE BUILDER MOVED OR CLONED (clock_trunk.tcl)
+clock_trunk::follow_moved_gates
+# Moved cells leave the incremental estimate inconsistent (EST-0104 at the
+# next insert_buffer), so it is made again in full.
+estimate_parasitics -placement
+
 # CLOCK FANOUT AND CLOCK PIN SLEW
 # Sign-off's 150 ps at the typical corner is about 0.22 ns at the slow one.
 # Routed clock nets carry about 24% more capacitance than their placement
