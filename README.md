@@ -14,7 +14,7 @@ The figures below come from run `runH`: `make signoff SIGNOFF_FLAGS=--record THR
 
 Since runH was cloned:
 
-- The clock tree's skew has a found cause (runs/clock-gates.rst): the four last_plane registers of each lane lie 1,500 um from the other 53 registers of their descriptor gate, and the tree builder moves such a gate to the middle of its registers or clones it and leaves the clone without a tree; those registers are the latest and the earliest of the 7,614 sinks. Trial E6b gives every gate whose registers lie in groups more than 300 um apart a copy at each further group (70 gates, 72 copies) and moves the large gates' buffers after their gates: on runH's placement the own check then reads 2.421 ns and 0.423 ns over both clocks on the placement estimate, against runH's 2.602 ns and 0.616 ns there. The change is in the flow since the commit that brought it (flow/clock_trunk.tcl, flow/cts_repair.tcl, doc/plan.rst, Clock tree), judged at global routing only: setup on global routes read -0.694 ns against runH's -0.568 ns there. E6b's detailed routing had not finished when this was written, so its routed tree is not measured, and no whole run has used the change.
+- The clock tree's skew has a found cause (runs/clock-gates.rst): the four last_plane registers of each lane lie 1,500 um from the other 53 registers of their descriptor gate, and the tree builder moves such a gate to the middle of its registers or clones it and leaves the clone without a tree; those registers are the latest and the earliest of the 7,614 sinks. Trial E6b gives every gate whose registers lie in groups more than 300 um apart a copy at each further group (70 gates, 72 copies) and moves the large gates' buffers after their gates: on runH's placement the own check then reads 2.421 ns and 0.423 ns over both clocks on the placement estimate, against runH's 2.602 ns and 0.616 ns there. The change is in the flow since 4ccce31 (flow/clock_trunk.tcl, flow/cts_repair.tcl, doc/plan.rst, Clock tree), judged at global routing only: setup on global routes read -0.694 ns against runH's -0.568 ns there. E6b's detailed routing had not finished when this was written, so its routed tree is not measured, and no whole run has used the change.
 - The post-route ECO stage's slew repair leaves SRAM data inputs over the macro's limit because the write-data nets reach all three banks and their buffers stand far from the pins. Trial E7 buffers each such SRAM input beside its pin. Its ECO stage buffered 31 inputs and reported the same setup as runH's before legalization (-0.350 ns) with 60 slew violations against 68; its rerouting had not finished after an hour at two threads and it was stopped, so it has no sign-off figure. It stays a patch (runs/trials), not in the flow.
 
 ### Base revision
