@@ -130,6 +130,12 @@ E6                     a2988ec+    3      global route     -0.62     -17.0     n
 E6b                    a2988ec+    3      global route     -0.69     -19.9     n/a     0         n/a               E6, no copy for a register alone: 2.421
                                                                                                                    ns, 0.423 ns on the estimate
                                                                                                                    (clock-gates.rst)
+E7                     a2988ec+    3      ECO stage        -0.35     -2.1      +0.05   n/a       n/a               runH's routed database, post-route ECO
+                                                                                                                   stage with a buffer beside each SRAM input
+                                                                                                                   whose slow slew is over 0.446 ns: 31
+                                                                                                                   buffered, 60 slew misses after repair
+                                                                                                                   against runH's 68; stopped in detailed
+                                                                                                                   routing, not signed off, not kept
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b give scripts/grt_timing.tcl's setup on global-route
