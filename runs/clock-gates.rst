@@ -75,6 +75,9 @@ E6     E5, and before the tree each gate whose       2.422 ns        0.694 ns   
        registers lie in groups over 300 um apart
        gets a copy at each further group
 E6b    E6, with no copy for a register alone         2.421 ns        0.423 ns     -0.694 / -19.9 ns
+E8     E6b, and each gated tree's root buffer        2.345 ns        0.421 ns     -0.740 / -24.6 ns
+       farther than 20 um from its gate moves
+       beside the gate
 =====  ============================================  ==============  ===========  ===================
 
 - E3 went on through routing. Its routed tree read 2.671 ns and 0.867 ns (flow
@@ -101,6 +104,27 @@ E6b    E6, with no copy for a register alone         2.421 ns        0.423 ns   
   the tree stage's own figure 0.13 ns worse too (-0.548 against -0.419 ns in
   E6 and in E6b). Its worst paths were not read; each copy loads its gate's enable net
   once more, which is one possible cause.
+
+- E8 (on 4ccce31, main with E6b, branch exp-e8, runs/trials/E8-roots-follow-gates.patch):
+  on runH's routed ECO database the gate of lane 1 coder 15 (sg13g2_slgcp_1)
+  drove the root buffer of its tree 220 um away, 65 fF with 0.42 ns of slew
+  on sign-off's extraction, and its fill register launched sign-off's worst
+  setup path 0.48 ns after the words_reserved register that captured it.
+  The 26 gates with the slowest output (of 394, flow SPEF) each drove a
+  single root buffer, 61 to 220 um away. E8
+  moved 126 root buffers (the farthest 171 um) beside their gates. core_clk's
+  spread on the estimate fell from 0.324 ns to 0.246 ns and its latest sink
+  from 2.421 to 2.345 ns; over both clocks the spread stays 0.421 ns, set by
+  cfg_clk's two reset synchronizer registers at 2.520 ns (the rest of cfg_clk
+  2.188 to 2.215 ns). The tree stage's own setup improved from -0.548 to
+  -0.421 ns, but setup on global routes read -0.740 ns: the worst path,
+  lane 1 coder 11's fill_q[2] to words_reserved[7], launches at 2.510 ns and
+  is captured at 2.307 ns (with reconvergence), so 0.20 ns of it is skew, and
+  its data path is 7.94 ns from the clock pin through 27 cells, three of them
+  sg13g2_buf_1 fanout buffers on the fill register. Not kept in the flow on
+  this evidence alone; not routed.
+- Run runI's tree stage, on the same placement at eight threads, gave the
+  same figures as E6b (2.421 ns, 0.423 ns; -0.548 ns after the tree).
 
 The estimate read runH's routed spread (0.854 ns) as 0.616 ns: the routed
 figure, not the estimate, decides.

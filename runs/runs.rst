@@ -136,9 +136,14 @@ E7                     a2988ec+    3      ECO stage        -0.35     -2.1      +
                                                                                                                    buffered, 60 slew misses after repair
                                                                                                                    against runH's 68; stopped in detailed
                                                                                                                    routing, not signed off, not kept
+E8                     5a5eeca+    3      global route     -0.74     -24.6     n/a     0         n/a               runH's placement; E6b and each gated tree's
+                                                                                                                   root buffer moved beside its gate: core_clk
+                                                                                                                   0.246 ns spread on the estimate (0.324 in
+                                                                                                                   E6b), 0.421 ns over both clocks; not kept
+                                                                                                                   (clock-gates.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
-Runs E3 to E6b give scripts/grt_timing.tcl's setup on global-route
+Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
 parasitics (slow corner), all from runH's placed database; run runH gives
 sign-off's figures after the post-route ECO stage. Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
