@@ -150,3 +150,55 @@ path, the ``room`` rule pick of lane 0, which sizing cannot mend. That group
 read +0.11 ns after the flow's placement repair, so it loses about 1.1 ns
 through the tree, hold repair and legalization, and more once routed. It is
 the next class to take apart in the RTL.
+
+Registered fill tests (trial R1)
+--------------------------------
+
+Run runH's worst setup path at sign-off ran from lane 1 coder 15's
+``fill_q[1]`` through the coder's fill tests and reservation terms, the
+interleaver's OR of the sixteen coders' reservations and its count to
+``words_reserved[8]``; on E8's global routes the worst ran from coder 11's
+``fill_q[2]`` the same way, 7.94 ns of data through 27 cells, three of them
+sg13g2_buf_1 fanout buffers on the fill register. Trial R1 (branch
+``rtl-fill-tests``, runs/trials/R1-registered-fill-tests.patch, on 5a5eeca)
+keeps, in each coder with runs of four or more (m of 2 to 5), the nine fill
+tests that its terms read in registers of their own, loaded at each edge of
+the fill register with the test of the value that it takes; coders 0 to 2
+and the pad step's overflow still read the fill register's adders. The
+outputs are cycle for cycle those of 5b89ca3 on the bench.
+
+Its flow ran from synthesis at four threads (main's flow of 5a5eeca;
+runI, the same flow on 5b89ca3, ran at eight):
+
+====================================  ======================  ======================
+figure, slow, flow's own              runI (5b89ca3)          R1
+====================================  ======================  ======================
+registers (clock pins)                7,723                   8,074
+after placement repair                +0.056 ns               -0.485 ns
+after the tree's repair (estimate)    -0.548 ns               -0.747 ns
+global routes (scripts/grt_timing)    -0.694 ns, TNS -19.9    -0.533 ns, TNS -7.1
+clock, estimate: core_clk latest      2.421 ns                2.499 ns
+skew over both clocks, estimate       0.423 ns                0.588 ns
+====================================  ======================  ======================
+
+(runI's global-route figure is E6b's: runI's tree stage reproduced E6b's
+figures exactly, clock-gates.rst.) After the tree, R1's worst path starts at
+lane 0 coder 6's ``run_q[1]`` and ends at ``over_budget``: 4.7 ns of the
+7.72 ns of data lie inside the coder, through sg13g2_o21ai_1 cells at 0.77
+to 0.87 ns of slew and seven wire buffers, so the run counter's terms stand
+where the fill tests stood. On global routes the worst is lane 1's
+``words_reserved[7]`` again, at -0.533 ns.
+
+Function checks on R1 (``make function`` at four threads): bench 16 of 16
+(4,283.5 cycles a segment, as on 5b89ca3), coverage 3 of 3, mutants 2 of 2
+with survivors 4 (lane.sv's ``status_top`` never reset, as on main) and 25,
+a new one: bit 3 of the sum in coder 1's ``short_after`` (m of 1, logic that
+R1 leaves as it is) stuck at 0. ``make mutant-proofs`` fails on R1: the
+fill-test proof finds no sum for entry 9 in the m = 3 coder, which R1 no
+longer has. Survivor 25 was not analysed.
+
+R1 is not kept: its gain shows on global routes only, against a loss after
+the tree, its clock spread on the estimate is near the limit, and its
+mutant proof and new survivor are open. The deep part of the class is the
+reservation's dependence on the run counter and fill tests of all sixteen
+coders within one cycle, which a register in front of the tests only moves.

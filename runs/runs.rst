@@ -141,6 +141,12 @@ E8                     5a5eeca+    3      global route     -0.74     -24.6     n
                                                                                                                    0.246 ns spread on the estimate (0.324 in
                                                                                                                    E6b), 0.421 ns over both clocks; not kept
                                                                                                                    (clock-gates.rst)
+R1                     5a5eeca+    3      global route     -0.53     -7.1      +0.07   0         n/a               registered fill tests in the coders with
+                       (RTL)                                                                                       m of 2 to 5: -0.747 ns after the tree,
+                                                                                                                   -0.533 ns on global routes, clock spread
+                                                                                                                   0.588 ns on the estimate; new mutant
+                                                                                                                   survivor; not kept
+                                                                                                                   (interleaver-timing.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
