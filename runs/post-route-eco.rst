@@ -178,6 +178,62 @@ slew. The earliest (2.14 ns) are lane 2 interleaver registers on their tap.
 Skew needs a change to the tree's structure, not sizing, and nothing was
 kept.
 
+Slew on the routed nets (trials E7, E9, E9b)
+--------------------------------------------
+
+On runH's routed database, timed on sign-off's extraction of it, the stage's
+repair_design left misses that both sign-off and the flow's own extraction
+of the result still showed: lane 0's interleaver gate _06931_
+(sg13g2_a221oi_1) drove 99 fF of routed wire to a gate 170 um away, 2.01 ns
+at slow before and after repair. repair_design sizes and buffers on each
+net's Steiner tree, and the route of that net runs three times as long, so
+the repair does not see it; the kit has that gate at drive 1 only. The SRAM
+data inputs miss the macro's own limit on write-data nets whose buffers
+stand up to 680 um from the pin.
+
+Each trial ran the whole stage (repair, legalization, rerouting of the
+touched nets, the antenna rounds and the open-net step) on a copy of runH's
+build at four threads (E7 two), from the same extraction. Figures at slow on
+the flow's own extraction of the result (6_final.spef), with the flow's SDC,
+by a scratch count of report_check_types -max_slew -violators; sign-off was
+not run on any of them:
+
+=====  ===============================================  ==========  ==========  ==========
+run    change to flow/eco.tcl                            slew        worst       setup WNS
+                                                         misses      slew        (flow SPEF)
+=====  ===============================================  ==========  ==========  ==========
+runH   (the stage of 91d89d3)                            65          1.81 ns     -0.090 ns
+E7     a buffer beside each SRAM input over three        60 (own     n/a         -0.350 ns
+       quarters of its slow limit                        count, not  (own, before
+                                                         routed)     routing)
+E9     E7, and after repair_design a buffer beside the   44          1.56 ns     -0.084 ns
+       driver of each net still over its limit on
+       sign-off's extraction (a buffer driver made
+       sg13g2_buf_16)
+E9b    E9, with sg13g2_buf_1 and buf_2 kept out of       60          1.57 ns     -0.362 ns
+       repair_design
+=====  ===============================================  ==========  ==========  ==========
+
+- E7 buffered 31 SRAM inputs; it was stopped in detailed routing, so it has
+  only the stage's own count before legalization.
+- E9 buffered 30 nets at their driver (all 30 drivers were logic gates, 19
+  of them the interleavers' sg13g2_a221oi_1 and nand4_1 of the write
+  queue's word pick) and changed 766 cells. Every miss on the interleavers'
+  logic is gone. All
+  44 that remain are on nets that the stage's own repair_design made: it
+  split the cfg registers' budget_limit nets, which reach all three lanes,
+  with sg13g2_buf_1 fanout buffers (fanout11165: nine registers, 229 fF of
+  routed wire, 1.54 ns), since a new net has no extraction and the timer sees
+  no wire on it; and one scan data input in lane 0's coder 0.
+- E9b kept the two weakest buffers out of repair_design to meet that. It
+  made things worse: 60 misses, new ones on lane 0 interleaver fanout
+  buffers' inputs, and setup 0.28 ns worse on the same extraction. Rejected.
+
+E9 (E7 with the driver rule) is in flow/eco.tcl since d70540b. No whole run
+has used it yet: release run runI was cloned before it. What it leaves, the
+new nets of the stage's own repair, needs their wires seen, for instance by
+a second round on the rerouted result, which was not tried.
+
 Not checked
 -----------
 

@@ -135,7 +135,8 @@ E7                     a2988ec+    3      ECO stage        -0.35     -2.1      +
                                                                                                                    whose slow slew is over 0.446 ns: 31
                                                                                                                    buffered, 60 slew misses after repair
                                                                                                                    against runH's 68; stopped in detailed
-                                                                                                                   routing, not signed off, not kept
+                                                                                                                   routing, not signed off; in the flow
+                                                                                                                   with E9 since d70540b
 E8                     5a5eeca+    3      global route     -0.74     -24.6     n/a     0         n/a               runH's placement; E6b and each gated tree's
                                                                                                                    root buffer moved beside its gate: core_clk
                                                                                                                    0.246 ns spread on the estimate (0.324 in
@@ -147,10 +148,21 @@ R1                     5a5eeca+    3      global route     -0.53     -7.1      +
                                                                                                                    0.588 ns on the estimate; new mutant
                                                                                                                    survivor; not kept
                                                                                                                    (interleaver-timing.rst)
+E9                     a2988ec+    3      GDS (ECO stage)  -0.08     n/a       n/a     0         n/a               runH's routed database; E7 and a buffer
+                                                                                                                   beside the driver of each net still over
+                                                                                                                   its slew limit: 44 slew misses at slow
+                                                                                                                   against 65 (flow SPEF); in the flow since
+                                                                                                                   d70540b (post-route-eco.rst)
+E9b                    a2988ec+    3      GDS (ECO stage)  -0.36     -1.0      n/a     0         n/a               E9 with buf_1 and buf_2 kept out of
+                                                                                                                   repair_design: 60 misses, rejected
+                                                                                                                   (post-route-eco.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
-parasitics (slow corner), all from runH's placed database; run runH gives
+parasitics (slow corner), all from runH's placed database, and R1 the same
+from its own placement; E9 and E9b give the setup on the flow's own
+extraction of the ECO stage's result (their row's hold column is not read);
+run runH gives
 sign-off's figures after the post-route ECO stage. Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
 run trial-tree on. Overflow is the number of overflowing gcells at the end
