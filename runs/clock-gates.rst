@@ -124,7 +124,13 @@ E8     E6b, and each gated tree's root buffer        2.345 ns        0.421 ns   
   sg13g2_buf_1 fanout buffers on the fill register. Not kept in the flow on
   this evidence alone; not routed.
 - Run runI's tree stage, on the same placement at eight threads, gave the
-  same figures as E6b (2.421 ns, 0.423 ns; -0.548 ns after the tree).
+  same figures as E6b (2.421 ns, 0.423 ns; -0.548 ns after the tree). Routed,
+  on runI's ECO database, the own check passes: core_clk latest 2.546 ns and
+  0.445 ns over both clocks on the flow's extraction, 2.642 ns and 0.494 ns
+  on sign-off's, against runH's 2.628 ns and 0.822 ns (flow). The estimate
+  now reads the routed spread within 0.03 ns. Sign-off's setup got worse,
+  though (-0.579 against -0.466 ns): the skew on the worst path fell from
+  0.48 to 0.19 ns, and its data path grew by 0.40 ns (release-1.0.rst).
 
 The estimate read runH's routed spread (0.854 ns) as 0.616 ns: the routed
 figure, not the estimate, decides.

@@ -1,5 +1,79 @@
-Release 1.0: make signoff from a clean clone (runs runD and runH)
-==================================================================
+Release 1.0: make signoff from a clean clone (runs runD, runH and runI)
+========================================================================
+
+Run runI
+--------
+
+Run ``runI`` is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh
+clone of commit 5a5eeca, with build/ a link to an empty cache folder, started
+at 18:22 UTC. 5a5eeca holds the RTL of 5b89ca3, as runH did, and the flow of
+4ccce31: runH's flow with the clock-gate copies and the gate-buffer moves of
+trial E6b (runs/clock-gates.rst). Its tree stage gave E6b's figures to the
+digit (2.421 ns and 0.423 ns over both clocks on the estimate, -0.548 ns
+after the tree's repair). Detailed routing took 58 minutes to zero
+violations; the flow reached GDS at about 20:13. The post-route ECO stage,
+timed on sign-off's extraction of the routed database, started from
+-1.990 ns (TNS -203.5 ns, 353 slew and 5 capacitance violations; runH
+-1.744 ns) and its own report after repair read -0.545 ns (TNS -5.06 ns, 74
+slew, 5 capacitance); it changed 763 cells, buffered 29 SRAM outputs and the
+same eight ports as runH (four scan inputs, three scan outputs and
+test_mode), and rerouted 1,560 nets. Its
+open-net step found no open net: the tree builder cloned no gate, and the
+router broke no clock net.
+
+Base revision (from the command's output)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  design, size, structure, parasitics, bench (16 of 16), crossings,
+          equiv (6 of 6), grid, antenna, placement, corners, coverage,
+          macros, gatesim (24 of 24), exceptions, clocks (16 of 16),
+          constrained, sdc, power, routing, rtl (6 of 6), mutants (2 of 2),
+          ir, lvs (12 of 12)
+    OPEN  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 79 pins over; worst gen_lane[0].u_lane/
+             u_interleaver/_07153_/C1 2.458 ns (at most 1.2)
+        fail slew/func/typ_1p20V_25C: 10 pins over; worst the same pin, 1.455 ns
+        fail slew/func/fast_1p32V_m40C: 8 pins over; worst gen_lane[0].u_lane/
+             u_bank/u_macro/A_DIN[34] 0.4695 ns (at most 0.38)
+        (the same in shift mode)
+    OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.57934 ns (at least 0),
+             gen_lane[1].u_lane/u_interleaver/gen_coder[15].u_coder/fill_q[1]
+             to gen_lane[1].u_lane/u_interleaver/words_reserved[7];
+             27 of 16352 endpoints miss, by 6.823 ns in all
+    N/A   lock (no lock beside the clone), rebuilt, frozen
+
+Worst slack of each mode and corner, read from sign-off's reports
+(build/signoff/cowbird_enc/timing/MODE/CORNER/setup.rpt and hold.rpt):
+
+=====  ===============  ==========  =========
+mode   corner           setup (ns)  hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  -0.579      +0.093
+func   typ_1p20V_25C    +1.904      +0.072
+func   fast_1p32V_m40C  +2.563      +0.047
+shift  slow_1p08V_125C  +1.790      +0.093
+shift  typ_1p20V_25C    +4.314      +0.072
+shift  fast_1p32V_m40C  +5.743      +0.046
+=====  ===============  ==========  =========
+
+All 27 failing endpoints are in lane 1's interleaver (sign-off's endpoint
+table, sta.tsv): 23 start at the fill registers of coders 15, 12 and 7 and
+end at words_reserved (11), span_floor (5), span_floor_high (5), over_budget,
+room and span_over; three run from words_ready to itself and one from
+coder_select. On the worst path the launching register's clock (coder 15's
+gate) arrives at 2.456 ns and the capturing one's (the lane gate's tap) at
+2.164 ns plus 0.10 ns of reconvergence credit, so the skew costs about
+0.19 ns, against 0.48 ns on runH's worst path; the data take 7.71 ns from
+the clock pin, against 7.31 ns in runH.
+
+Clock tree (own check, scripts/clock_tree.tcl, run by hand on runI's ECO
+database while the sign-offs ran): core_clk latest 2.546 ns and 0.445 ns
+over both clocks' 7,723 sinks on the flow's extraction, 2.642 ns and
+0.494 ns on sign-off's; both pass the 2.7 ns and 0.6 ns limits, and no
+line of either extraction names a net or cell that the database lacks.
 
 Run runH
 --------
@@ -14,7 +88,8 @@ the antenna pass). The post-route ECO stage, timed on sign-off's extraction
 of the routed database, started from -1.744 ns (TNS -164.0 ns, 307 slew
 and 5 capacitance violations) and its own report after repair read -0.350 ns
 (TNS -2.05 ns, 68 slew, 5 capacitance); it changed 704 cells, buffered 30 SRAM
-outputs and four scan input ports, rerouted 1,464 nets, and its open-net step
+outputs and eight ports (four scan inputs, three scan outputs and test_mode;
+an earlier version of this record said four), rerouted 1,464 nets, and its open-net step
 found and routed clock_trunk_3_net, clock_trunk_4_net and clock_branch_2_net
 again, with none left.
 

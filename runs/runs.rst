@@ -114,6 +114,11 @@ runH                   91d89d3     3      GDS, sign-off    -0.47     -4.8      +
                                                                                                                    clocks and rtl pass; own clock check fails
                                                                                                                    on the ECO database, 2.628 ns and 0.822 ns
                                                                                                                    (release-1.0.rst)
+runI                   5a5eeca     3      GDS, sign-off    -0.58     -6.8      +0.05   0         n/a               release run, clean clone, make signoff
+                                                                                                                   --record, flow with E6b: own clock check
+                                                                                                                   passes on the ECO database, 2.546 ns and
+                                                                                                                   0.445 ns; base slack and electrical open
+                                                                                                                   (release-1.0.rst)
 E3                     a2988ec+    3      GDS              -0.65     -17.4     n/a     0         n/a               runH's placement; clock-pin slew groups on
                                                                                                                    a copy of their leaf driver: routed tree
                                                                                                                    2.671 ns, 0.867 ns, no gain
