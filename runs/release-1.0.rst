@@ -75,6 +75,71 @@ over both clocks' 7,723 sinks on the flow's extraction, 2.642 ns and
 0.494 ns on sign-off's; both pass the 2.7 ns and 0.6 ns limits, and no
 line of either extraction names a net or cell that the database lacks.
 
+ECO revision
+~~~~~~~~~~~~
+
+``make eco-revision`` built the revision from runI's ECO database, timed on
+sign-off's extraction of it: under the revision's constraints the base read
+-1.494 ns and 4,190 slew violations on that extraction with the flow's SDC,
+the script changed 1,373 cells and rerouted 2,784 nets, and the open-net step
+found none open. Its sign-off (signoff/cowbird_enc_eco.toml, started about
+22:10) had reported, by @@REVTIME@@:
+
+::
+
+    PASS  design, size, structure, bench, placement, parasitics, antenna,
+          corners, equiv, grid, crossings, coverage, exceptions, clocks,
+          constrained, sdc, macros, gatesim, frozen (6 of 6), power,
+          routing, mutants, rtl (6 of 6)@@REVMORE@@
+    OPEN  electrical   9 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 316 pins over; worst clock_split_25/GATE
+             2.241 ns (at most 0.8), gen_lane[1].u_lane/u_descriptor_gate/
+             u_cell/GATE 2.232 ns
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst wire11725/X
+             355.5 fF (at most 300)
+        fail slew/func/typ_1p20V_25C: 42 pins over; worst clock_split_25/GATE
+             1.313 ns
+        fail capacitance/func/typ_1p20V_25C: 1 pin over; wire11725/X 318.6 fF
+        fail slew/func/fast_1p32V_m40C: 8 pins over; worst gen_lane[0].u_lane/
+             u_bank/u_macro/A_DIN[34] 0.4717 ns (at most 0.38)
+        (the same in shift mode)
+    OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.70073 ns, gen_lane[1].u_lane/
+             u_interleaver/gen_coder[15].u_coder/holds_word to words_reserved[7];
+             28 of 16352 endpoints miss, by 9.073 ns in all
+
+=====  ===============  ==========  =========
+mode   corner           setup (ns)  hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  -0.701      +0.055
+func   typ_1p20V_25C    +1.915      +0.044
+func   fast_1p32V_m40C  +2.572      +0.009
+shift  slow_1p08V_125C  +2.503      +0.055
+shift  typ_1p20V_25C    +4.769      +0.044
+shift  fast_1p32V_m40C  +6.034      +0.009
+=====  ===============  ==========  =========
+
+Of the 28 failing endpoints, 23 start at lane 1 coder 15's holds_word and end
+at the interleaver's words_reserved, span_floor, span_floor_high,
+over_budget, room and span_over, the base's class. The worst slew pins are
+the enable inputs of lane 1's descriptor gate and of its copy
+(clock_split_25). In the base they hang behind a sg13g2_buf_8 on 484 fF of
+wire and read 0.69 and 0.81 ns (flow's extraction, slow); the revision's
+repair_design split that net and drove the gates' part from a new
+sg13g2_buf_1, wire11725, which carries 311 fF of routed wire there (2.0 ns)
+and is also the worst capacitance miss. A buffer that the repair adds on a
+routed net is sized for a wire it cannot see, as in the base's ECO stage
+(post-route-eco.rst, trial E9).
+
+The revision's own targets (scripts/eco_targets.tcl, run by hand on the two
+databases before the revision's sign-off report existed, so its setup item
+failed for want of one): 530 instances added and 102 moved, 0.87% of the
+base's 72,285 (874 resized), and 581 hold buffers, 0.82% of standard-cell
+area; both pass. ``make eco-touched`` on the two databases wrote
+eco/touched_instances.tsv after the run (530 added, 874 resized); in the
+clone, check-eco-touched compares against 5a5eeca's list, which came from
+runB.
+
 Run runH
 --------
 
