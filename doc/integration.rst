@@ -7,17 +7,14 @@ revisions with the same outline, pins and supply straps. This note gives
 what the chip must provide at the block's boundary and what it can rely on
 there.
 
-Figures taken from a layout are those of run runD, a whole build and
-sign-off from a clean clone of commit 565035d that the machine's stop cut
-short (runs/release-1.0.rst), unless a paragraph names another run. The
-later run runH (commit 91d89d3, RTL of 5b89ca3) rebuilt both revisions and
-signed most of them off, but its hand-off views were not built, so the
-clock tables below stay runD's; runH's own clock check reads core_clk's
-latest sink at 2.628 ns at slow (runD's views: 2.551 ns). Release 1.0 is not
-marked, and the design is not signed off. In runH the base revision misses
-setup by 0.47 ns at the slow corner and 88 pins exceed the slew limit, and
-the ECO revision misses setup by 0.45 ns and its 0.8 ns transition limit on
-270 pins; the README lists each open item.
+Figures taken from a layout are those of run runI, a whole build and
+sign-off from a clean clone of commit 5a5eeca (RTL of 5b89ca3, the flow with
+the clock gate copies; runs/release-1.0.rst), unless a paragraph names
+another run. Release 1.0 is not marked, and the design is not signed off. In
+runI the base revision misses setup by 0.58 ns at the slow corner on 27
+endpoints of one lane's interleaver, and 79 pins exceed the slew limit at
+slow (8 SRAM data inputs at fast); the ECO revision's misses are in the
+README. The README lists each open item.
 
 Revisions
 ---------
@@ -124,9 +121,9 @@ cfg_clk   60 MHz, core_clk divided by 2        the same tester clock
 The top balances the wavelet block and the DMA against the insertion delay
 below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
-propagated clocks, sign-off's parasitics of each corner and no derate (run
-runD, on commit 565035d, ``make views-clocks`` for
-each revision). Port budgets count from the mean. The timing models give
+propagated clocks, sign-off's parasitics of each corner and no derate
+(``make views-clocks`` for each revision, on run runI's databases of
+commit 5a5eeca; @@REVVIEWS@@). Port budgets count from the mean. The timing models give
 the insertion as write_timing_model computes it, without the port's driver.
 
 Base revision (engineering model):
@@ -134,12 +131,12 @@ Base revision (engineering model):
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,624  2.050     2.232     2.551
-core_clk  typ_1p20V_25C     7,624  1.302     1.439     1.657
-core_clk  fast_1p32V_m40C   7,624  0.896     0.992     1.143
-cfg_clk   slow_1p08V_125C   109    2.123     2.144     2.422
-cfg_clk   typ_1p20V_25C     109    1.348     1.361     1.548
-cfg_clk   fast_1p32V_m40C   109    0.931     0.941     1.070
+core_clk  slow_1p08V_125C   7,614  2.148     2.317     2.642
+core_clk  typ_1p20V_25C     7,614  1.375     1.493     1.679
+core_clk  fast_1p32V_m40C   7,614  0.933     1.025     1.159
+cfg_clk   slow_1p08V_125C   109    2.184     2.210     2.445
+cfg_clk   typ_1p20V_25C     109    1.386     1.411     1.556
+cfg_clk   fast_1p32V_m40C   109    0.954     0.979     1.075
 ========  ================  =====  ========  ========  ========
 
 ECO revision (flight model):

@@ -83,14 +83,14 @@ sign-off's extraction of it: under the revision's constraints the base read
 -1.494 ns and 4,190 slew violations on that extraction with the flow's SDC,
 the script changed 1,373 cells and rerouted 2,784 nets, and the open-net step
 found none open. Its sign-off (signoff/cowbird_enc_eco.toml, started about
-22:10) had reported, by @@REVTIME@@:
+22:10) had reported, by 22:45 UTC:
 
 ::
 
     PASS  design, size, structure, bench, placement, parasitics, antenna,
           corners, equiv, grid, crossings, coverage, exceptions, clocks,
           constrained, sdc, macros, gatesim, frozen (6 of 6), power,
-          routing, mutants, rtl (6 of 6)@@REVMORE@@
+          routing, mutants, rtl (6 of 6)
     OPEN  electrical   9 of 19 items passed
         fail slew/func/slow_1p08V_125C: 316 pins over; worst clock_split_25/GATE
              2.241 ns (at most 0.8), gen_lane[1].u_lane/u_descriptor_gate/

@@ -4,75 +4,75 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Routed cowbird_enc, cells coloured by unit](runs/units.png)
 
-Routed database of run `runH` after its post-route ECO stage (commit 91d89d3), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
+Routed database of run `runI` after its post-route ECO stage (commit 5a5eeca), drawn by scripts/unit_picture.py: lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone.
 
 ## Status
 
-The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runH`, the whole `make signoff` from a clean clone of 91d89d3, had not completed when this was written (17:40 UTC): the base revision's sign-off had not yet reported drc, goals, levels, faults and record, the ECO revision's not lvs, drc, goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes; the own clock check fails on runH's databases (run by hand).
+The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (@@TIME@@ UTC): @@NOTREPORTED@@ Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
 
-The figures below come from run `runH`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 91d89d3 (runs/release-1.0.rst), unless the source says otherwise. 91d89d3 has the RTL of 5b89ca3 and the flow of f145716; later commits change records, documents and signoff/pending only, except where the list below says otherwise.
+The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 5a5eeca, started 18:22 UTC (runs/release-1.0.rst), unless the source says otherwise. 5a5eeca has the RTL of 5b89ca3 and the flow of 4ccce31 (runH's flow with the clock gate copies of trial E6b); later commits change records, documents, signoff/pending and eco/touched_instances.tsv only, except where the list below says otherwise.
 
-Since runH was cloned:
+Since runI was cloned:
 
-- The clock tree's skew has a found cause (runs/clock-gates.rst): the four last_plane registers of each lane lie 1,500 um from the other 53 registers of their descriptor gate, and the tree builder moves such a gate to the middle of its registers or clones it and leaves the clone without a tree; those registers are the latest and the earliest of the 7,614 sinks. Trial E6b gives every gate whose registers lie in groups more than 300 um apart a copy at each further group (70 gates, 72 copies) and moves the large gates' buffers after their gates: on runH's placement the own check then reads 2.421 ns and 0.423 ns over both clocks on the placement estimate, against runH's 2.602 ns and 0.616 ns there. The change is in the flow since 4ccce31 (flow/clock_trunk.tcl, flow/cts_repair.tcl, doc/plan.rst, Clock tree), judged at global routing only: setup on global routes read -0.694 ns against runH's -0.568 ns there. E6b's detailed routing had not finished when this was written, so its routed tree is not measured, and no whole run has used the change.
-- The post-route ECO stage's slew repair leaves SRAM data inputs over the macro's limit because the write-data nets reach all three banks and their buffers stand far from the pins. Trial E7 buffers each such SRAM input beside its pin. Its ECO stage buffered 31 inputs and reported the same setup as runH's before legalization (-0.350 ns) with 60 slew violations against 68; its rerouting had not finished after an hour at two threads and it was stopped, so it has no sign-off figure. It stays a patch (runs/trials), not in the flow.
+- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); every miss left is on a fanout buffer that the stage's own repair added (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it.
+- Trials judged and not kept: E8, the gated trees' root buffers moved beside their gates (core_clk's spread 0.246 ns on the estimate against 0.324 ns, setup on global routes -0.740 ns against -0.694 ns; runs/clock-gates.rst); R1, an RTL change that keeps the coders' fill tests in registers (-0.533 ns on global routes but -0.747 ns after the tree, a new mutant survivor and a failing mutant proof; runs/interleaver-timing.rst); E9b, the weakest buffers kept out of the ECO stage's repair (60 slew misses against E9's 44).
+- eco/touched_instances.tsv is rewritten by `make eco-touched` from runI's two databases, so runI's own check-eco-touched, which compares against the list of 5a5eeca (from runB), fails there and passes from this commit on.
 
 ### Base revision
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.466 ns at slow (25 of 16,281 endpoints, TNS -4.83 ns), all in lane 1's interleaver, coder 15's fill_q[1] to words_reserved; shift +1.956 ns | signoff slack, runH |
-| hold | 40 ps uncertainty | +0.046 ns at fast, +0.074 ns at typical, +0.094 ns at slow, both modes | signoff slack, runH |
-| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 88 pins over at slow (worst 2.011 ns, a lane 0 interleaver gate), 7 at typical and 6 at fast (SRAM A_DIN of lanes 0 and 1, worst 0.611 ns against 0.476 ns at typical); no load miss | signoff electrical, runH |
-| clock-pin slew | 150 ps at typical | passes | signoff clocks, runH |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk latest 2.628 ns, skew over both clocks 0.822 ns (flow SPEF of the ECO database); 2.770 ns and 0.880 ns on sign-off's SPEF of the routed database before the ECO stage | scripts/clock_tree.tcl, runH |
-| equivalence | netlist equal to the RTL | equiv and rtl pass | signoff equiv, rtl, runH |
-| parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runH |
-| IR drop | 3% per rail | passes | signoff ir, runH |
-| DRC | clean | not reported when this was written (runH's base sign-off was in its extra rule decks); passed in route7-signoff | signoff drc, runH |
-| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | bench `test=workload`, make function on 5b89ca3 |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.579 ns at slow (27 of 16,352 endpoints, TNS -6.82 ns), all in lane 1's interleaver, coder 15's fill_q[1] to words_reserved[7] worst; shift +1.790 ns. Best so far -0.466 ns (runH) | signoff slack, runI |
+| hold | 40 ps uncertainty | +0.046 ns at fast, +0.072 ns at typical, +0.093 ns at slow, both modes | signoff slack, runI |
+| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 79 pins over at slow (worst 2.458 ns, a lane 0 interleaver gate input), 10 at typical (worst 1.455 ns, the same pin), 8 at fast (SRAM A_DIN of lane 0's bank, worst 0.4695 ns against 0.38 ns); no load miss | signoff electrical, runI |
+| clock-pin slew | 150 ps at typical | passes | signoff clocks, runI |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk latest 2.546 ns, skew over both clocks 0.445 ns (flow SPEF of the ECO database); 2.642 ns and 0.494 ns on sign-off's SPEF of the same database | scripts/clock_tree.tcl, runI |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | signoff equiv, rtl, runI |
+| parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runI |
+| IR drop | 3% per rail | passes | signoff ir, runI |
+| DRC | clean | @@DRC@@ | signoff drc, runI |
+| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, runI |
 | size | about 31,500 instances (specification's estimate) | about 60,500 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | flow/config.mk |
 | aspect, pin sides | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; every port on its side | floorplan check, runB-eco |
 
 ### ECO revision
 
-`make eco-revision` built the revision of runH from its ECO database (1,368 cells changed, 2,757 nets rerouted). Its sign-off had reported all but lvs, drc, goals, levels, faults and record when this was written (runs/release-1.0.rst); the own targets were read by hand with scripts/eco_targets.tcl.
+`make eco-revision` built the revision of runI from its ECO database (1,373 cells changed, 2,784 nets rerouted, no net left open). @@REVSTATUS@@
 
 | target | specification | measured | source |
 |---|---|---|---|
-| hold | 60 ps uncertainty | +0.017 ns at fast, +0.049 ns at typical, +0.066 ns at slow, both modes | signoff slack, runH |
-| max transition | 0.8 ns | 270 pins over at slow (worst 1.856 ns), 17 at typical, 6 at fast (SRAM A_DIN over its 0.38 ns); no load miss | signoff electrical, runH |
-| instances added or moved | at most 4% of the base's | 522 added and 99 moved, 0.86% of 71,952 (872 resized) | scripts/eco_targets.tcl by hand, runH |
-| hold buffers | under 8% of cell area | 575, 0.82% | scripts/eco_targets.tcl by hand, runH |
-| setup at slow, both modes | zero or better | func -0.451 ns (34 endpoints), shift +2.355 ns | signoff slack, runH |
-| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass | signoff, runH |
+| hold | 60 ps uncertainty | +0.009 ns at fast, +0.044 ns at typical, +0.055 ns at slow, both modes | signoff slack, runI |
+| max transition | 0.8 ns | 316 pins over at slow (worst 2.241 ns, the enable input of a copy of lane 1's descriptor gate), 42 at typical, 8 at fast (SRAM A_DIN over its 0.38 ns, worst 0.4717 ns); 2 pins over 300 fF at slow (worst 355.5 fF), 1 at typical | signoff electrical, runI |
+| instances added or moved | at most 4% of the base's | 530 added and 102 moved, 0.87% of 72,285 (874 resized) | scripts/eco_targets.tcl by hand, runI |
+| hold buffers | under 8% of cell area | 581, 0.82% | scripts/eco_targets.tcl by hand, runI |
+| setup at slow, both modes | zero or better | func -0.701 ns (28 endpoints, TNS -9.07 ns, the base's class), shift +2.503 ns | signoff slack, runI |
+| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | @@REVEQUIV@@ | signoff, runI |
 
-The touched-instance list (eco/touched_instances.tsv) was written by `make eco-touched` from runB-eco2 and runB-rev; it is not rewritten from runH's databases, so `make check-eco-touched` fails on runH until it is.
+The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from runI's base and revision databases: 530 instances added and 874 resized (102 of them moved) of the base's 72,285.
 
 ## Closed
 
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors.
-- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). In runH's sign-off bench (16 of 16), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
-- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk; clock-pin slew passes sign-off in runH (f145716 holds it to 0.15 ns on the estimate). Insertion and skew are open (below).
-- Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (704 cells and 1,464 nets in runH), ports and SRAM outputs buffered, and every open net found after routing routed again (three clock nets in runH, none left; scripts/open_nets.py).
-- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runH.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on the databases of clean-585ef88 and runD, not on runH's.
+- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). In runI's sign-off bench (16 of 16), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
+- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk, a copy of each clock gate at each group of its registers that lies more than 300 um from the rest (since 4ccce31). Insertion and skew over both clocks pass the own check on runI's routed ECO database (2.546 ns and 0.445 ns, flow SPEF), and clock-pin slew passes sign-off.
+- Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (763 cells and 1,560 nets in runI), ports and SRAM outputs buffered, and every open net found after routing routed again (none in runI; scripts/open_nets.py).
+- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runI.
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; @@VIEWS@@
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets.
 
 ## Open (signoff/pending)
 
-- Setup at slow: -0.466 ns on 25 endpoints in runH, all in lane 1's interleaver (rule picks from coder 15 to words_reserved, over_budget and room). The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075); it took runH from -1.744 ns to its final figure.
-- Slew: 88 pins over 1.2 ns at slow in runH, and SRAM data inputs over the macro's own limit at typical and fast. repair_design on routed nets judges its new wires by placement estimates, so the longest routed nets stay over; trial E7 treats the SRAM inputs.
-- Clock insertion and skew (own check): 2.628 ns and 0.822 ns in runH against 2.7 ns and 0.6 ns, from the descriptor gates' split registers; trial E6b addresses the cause.
-- The ECO revision: in runH, setup -0.451 ns in func (34 endpoints, the base's own path) and 270 pins over 0.8 ns at slow, 17 at typical, 6 SRAM inputs at fast; hold, frozen, equiv, rtl and routing pass; lvs and drc had not reported.
-- The record check: runs/signoff.csv is rewritten only by a whole run with `--record` that completes. runH's had not completed when this was written, so the file still holds the figures of route-pass2 and the record check fails.
+- Setup at slow: -0.579 ns on 27 endpoints in runI (best -0.466 ns in runH), all in lane 1's interleaver, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved, span_floor, over_budget and room. The data path takes 7.71 ns from the clock pin through about 27 cells; the clock skew on it fell from 0.48 ns (runH) to 0.19 ns with the gate copies. The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075); trial R1 moved the depth to the run counter's terms.
+- Slew: 79 pins over 1.2 ns at slow in runI, and SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, so detoured nets keep their slew; the ECO stage's driver and SRAM-input rules (d70540b, after runI) answer most of them, and what they leave is on the stage's own new fanout buffers.
+- The ECO revision: in runI, setup -0.701 ns in func (28 endpoints, the base's own class) and 316 pins over 0.8 ns at slow, 42 at typical, 8 SRAM inputs at fast, and 2 outputs over 300 fF; hold (with 60 ps), frozen, equiv and the own targets for instances and hold buffers pass.
+- The record check: runs/signoff.csv is rewritten only by a whole run with `--record` that completes. runI's had not completed when this was written, so the file still holds the figures of route-pass2 and the record check fails.
 
 ## Weaknesses
 
-- The tree builder's clone of lane 1's descriptor gate in runH is named in the flow's SPEF and in sign-off's extraction by names that the database does not have (STA-1648 and STA-1650, 19 lines), so STA reads that net without its wire; the clock figures of runH carry that error, and whether sign-off's timing checks carry it too was not traced. With the gate copies of the flow since runH the builder cloned no gate (trial E6b).
-- The placement estimate read runH's routed clock spread (0.854 ns) as 0.616 ns; trial E6b is judged on that estimate only.
-- The trials E3 to E7 ran at four threads (E3 six, E7 two) from runH's placed database, which runH made at eight, so their figures are not those a whole run at the pinned eight threads would give.
+- The trials E3 to E9b and R1 ran at four threads (E3 six, E7 two), from runH's placed or routed database or, for R1, from synthesis; runH and runI ran at eight. Their figures are not those a whole run at the pinned eight threads would give, though runI's tree stage gave E6b's figures to the digit.
+- Trial R1's mutant draw, on RTL whose m = 1 coders are those of main, found a survivor that main's draws have not: bit 3 of the sum in coder 1's short_after stuck at 0 (survivor 25). It was not analysed, so the bench may not see a wrong reservation test in the m = 1 coders.
+- The ECO stage's repair_design gives a net it splits a buffer sized for no wire, since a new net has no extraction; those buffers hold every slew miss that trial E9 left.
 - The gate-term proof for the RTL before 7da7dd1 (cc4c60b) holds only under four assumptions on the lane's environment, not proved on the block. Its mutant is not drawn on 7da7dd1, and the proof was removed with it.
 - The cycle difference once seen in `test=fullbuffer` with the first interleaver attempt did not come back in four seeds; we take it to have come from a scratch monitor, which is not proved.
 - The core reset's last synchronizer stage drives every synchronous clear across the die; copying it per region failed the crossings check (one first stage may feed only one flop), so those paths stay long.
@@ -82,7 +82,7 @@ The touched-instance list (eco/touched_instances.tsv) was written by `make eco-t
 - The scan shift simulation is zero-delay and tests shifting only.
 - The SDC files source the sign-off command's helper /opt/signoff/sdc.tcl, so the SDC views are not self-contained.
 - Run runB was cloned at 45996de and pulled to c556cba for its ECO stage, which changed only the ECO scripts and make files. The open-net step of runB-eco2 was run by hand with the recipe's commands, in a checkout of c94e89c whose RTL, tests and proofs were set back to c556cba's.
-- The router changed a clock net that the ECO stage did not touch and left it open; the open-net step finds and mends that, but the router's changes to untouched nets are otherwise not controlled.
+- The router changed clock nets that the ECO stage did not touch and left them open in runH and earlier runs; the open-net step finds and mends that (none in runI), but the router's changes to untouched nets are otherwise not controlled.
 - Once, in CI, the sign-off command's mutant check stopped inside the command (FileNotFoundError on a proof log) and passed when run again.
 - The chip's TopMetal2 strap pitch (100 um per net pair) behind the feed points is assumed, as the integration notes state.
 
