@@ -123,7 +123,8 @@ below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
 propagated clocks, sign-off's parasitics of each corner and no derate
 (``make views-clocks`` for each revision, on run runI's databases of
-commit 5a5eeca; @@REVVIEWS@@). Port budgets count from the mean. The timing models give
+commit 5a5eeca, for the base revision; the ECO revision's table is run
+runD's, on commit 565035d, until runI's revision views are built). Port budgets count from the mean. The timing models give
 the insertion as write_timing_model computes it, without the port's driver.
 
 Base revision (engineering model):
@@ -153,12 +154,13 @@ cfg_clk   fast_1p32V_m40C   109    0.931     0.940     1.070
 ========  ================  =====  ========  ========  ========
 
 The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at
-the slow corner. On sign-off's parasitics both revisions meet them: 2.551
-and 2.546 ns of insertion, and 0.501 and 0.491 ns between the earliest and
-the latest of both clocks' sinks. cfg_clk is balanced to core_clk: their
-means lie 0.09 ns apart at the slow corner. The project's own check
+the slow corner. On sign-off's parasitics runI's base revision meets them:
+2.642 ns of insertion and 0.494 ns between the earliest and the latest of
+both clocks' sinks (runD's revisions: 2.551 and 2.546 ns, 0.501 and
+0.491 ns). cfg_clk is balanced to core_clk: their means lie 0.11 ns apart at
+the slow corner in runI's base. The project's own check
 (scripts/clock_tree.tcl) reads the flow's SPEF and counts the spread over
-both clocks; its figure for runD is in the README.
+both clocks; its figure for runI is in the README.
 
 Ports
 -----

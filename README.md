@@ -8,7 +8,7 @@ Routed database of run `runI` after its post-route ECO stage (commit 5a5eeca), d
 
 ## Status
 
-The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (@@TIME@@ UTC): @@NOTREPORTED@@ Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
+The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (22:50 UTC): the base revision's sign-off had not yet reported drc, goals, levels, faults and record, the ECO revision's not ir, lvs, drc, goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
 
 The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 5a5eeca, started 18:22 UTC (runs/release-1.0.rst), unless the source says otherwise. 5a5eeca has the RTL of 5b89ca3 and the flow of 4ccce31 (runH's flow with the clock gate copies of trial E6b); later commits change records, documents, signoff/pending and eco/touched_instances.tsv only, except where the list below says otherwise.
 
@@ -30,7 +30,7 @@ Since runI was cloned:
 | equivalence | netlist equal to the RTL | equiv and rtl pass | signoff equiv, rtl, runI |
 | parasitics, routing, LVS, antenna | every net whole, no violation | pass | signoff, runI |
 | IR drop | 3% per rail | passes | signoff ir, runI |
-| DRC | clean | @@DRC@@ | signoff drc, runI |
+| DRC | clean | not reported when this was written (runI's base sign-off was in its extra rule decks); passed in route7-signoff | signoff drc, runI |
 | throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, runI |
 | size | about 31,500 instances (specification's estimate) | about 60,500 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | flow/config.mk |
@@ -38,7 +38,7 @@ Since runI was cloned:
 
 ### ECO revision
 
-`make eco-revision` built the revision of runI from its ECO database (1,373 cells changed, 2,784 nets rerouted, no net left open). @@REVSTATUS@@
+`make eco-revision` built the revision of runI from its ECO database (1,373 cells changed, 2,784 nets rerouted, no net left open). Its sign-off had reported all but ir, lvs, drc, goals, levels, faults and record when this was written (runs/release-1.0.rst); the own targets were read by hand with scripts/eco_targets.tcl.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Since runI was cloned:
 | instances added or moved | at most 4% of the base's | 530 added and 102 moved, 0.87% of 72,285 (874 resized) | scripts/eco_targets.tcl by hand, runI |
 | hold buffers | under 8% of cell area | 581, 0.82% | scripts/eco_targets.tcl by hand, runI |
 | setup at slow, both modes | zero or better | func -0.701 ns (28 endpoints, TNS -9.07 ns, the base's class), shift +2.503 ns | signoff slack, runI |
-| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | @@REVEQUIV@@ | signoff, runI |
+| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen pass | signoff, runI |
 
 The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from runI's base and revision databases: 530 instances added and 874 resized (102 of them moved) of the base's 72,285.
 
@@ -58,7 +58,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk, a copy of each clock gate at each group of its registers that lies more than 300 um from the rest (since 4ccce31). Insertion and skew over both clocks pass the own check on runI's routed ECO database (2.546 ns and 0.445 ns, flow SPEF), and clock-pin slew passes sign-off.
 - Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (763 cells and 1,560 nets in runI), ports and SRAM outputs buffered, and every open net found after routing routed again (none in runI; scripts/open_nets.py).
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runI.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; @@VIEWS@@
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runI's base database (`make views views-clocks`, Liberty check passing); the ECO revision's were built on runD's, and runI's were being built when this was written.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets.
 
 ## Open (signoff/pending)
