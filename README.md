@@ -14,9 +14,9 @@ The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THR
 
 Since runI was cloned:
 
-- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); every miss left is on a fanout buffer that the stage's own repair added (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it.
+- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); the misses left are on fanout buffers that the stage's own repair added, and one scan data input (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it.
 - Trials judged and not kept: E8, the gated trees' root buffers moved beside their gates (core_clk's spread 0.246 ns on the estimate against 0.324 ns, setup on global routes -0.740 ns against -0.694 ns; runs/clock-gates.rst); R1, an RTL change that keeps the coders' fill tests in registers (-0.533 ns on global routes but -0.747 ns after the tree, a new mutant survivor and a failing mutant proof; runs/interleaver-timing.rst); E9b, the weakest buffers kept out of the ECO stage's repair (60 slew misses against E9's 44).
-- eco/touched_instances.tsv is rewritten by `make eco-touched` from runI's two databases, so runI's own check-eco-touched, which compares against the list of 5a5eeca (from runB), fails there and passes from this commit on.
+- eco/touched_instances.tsv is rewritten by `make eco-touched` from runI's two databases, so runI's own check-eco-touched, which compares against the list committed at 5a5eeca (from runB), fails in that run; the committed list now matches runI's databases.
 
 ### Base revision
 
