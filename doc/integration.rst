@@ -54,7 +54,8 @@ The ECO revision's views go to build/views/revision/ with
         VIEWS_SHIFT_SDC=build/eco/constraints/shift.sdc
 
 naming the SDC files that the revision's sign-off configuration reads. Both
-were built so in run runD, and their Liberty check passed.
+were built so on run runI's databases (and before on runD's), and their
+Liberty check passed.
 
 =============================  ===================================================================
 file                           content
@@ -123,8 +124,7 @@ below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
 propagated clocks, sign-off's parasitics of each corner and no derate
 (``make views-clocks`` for each revision, on run runI's databases of
-commit 5a5eeca, for the base revision; the ECO revision's table is run
-runD's, on commit 565035d, until runI's revision views are built). Port budgets count from the mean. The timing models give
+commit 5a5eeca). Port budgets count from the mean. The timing models give
 the insertion as write_timing_model computes it, without the port's driver.
 
 Base revision (engineering model):
@@ -145,20 +145,19 @@ ECO revision (flight model):
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,624  2.055     2.233     2.546
-core_clk  typ_1p20V_25C     7,624  1.306     1.441     1.654
-core_clk  fast_1p32V_m40C   7,624  0.899     0.993     1.141
-cfg_clk   slow_1p08V_125C   109    2.122     2.143     2.421
-cfg_clk   typ_1p20V_25C     109    1.347     1.361     1.547
-cfg_clk   fast_1p32V_m40C   109    0.931     0.940     1.070
+core_clk  slow_1p08V_125C   7,614  2.148     2.318     2.590
+core_clk  typ_1p20V_25C     7,614  1.375     1.492     1.651
+core_clk  fast_1p32V_m40C   7,614  0.935     1.026     1.152
+cfg_clk   slow_1p08V_125C   109    2.184     2.210     2.445
+cfg_clk   typ_1p20V_25C     109    1.386     1.410     1.556
+cfg_clk   fast_1p32V_m40C   109    0.954     0.979     1.074
 ========  ================  =====  ========  ========  ========
 
 The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at
-the slow corner. On sign-off's parasitics runI's base revision meets them:
-2.642 ns of insertion and 0.494 ns between the earliest and the latest of
-both clocks' sinks (runD's revisions: 2.551 and 2.546 ns, 0.501 and
-0.491 ns). cfg_clk is balanced to core_clk: their means lie 0.11 ns apart at
-the slow corner in runI's base. The project's own check
+the slow corner. On sign-off's parasitics both of runI's revisions meet
+them: 2.642 and 2.590 ns of insertion, and 0.494 and 0.442 ns between the
+earliest and the latest of both clocks' sinks. cfg_clk is balanced to
+core_clk: their means lie 0.11 ns apart at the slow corner. The project's own check
 (scripts/clock_tree.tcl) reads the flow's SPEF and counts the spread over
 both clocks; its figure for runI is in the README.
 

@@ -58,7 +58,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk, a copy of each clock gate at each group of its registers that lies more than 300 um from the rest (since 4ccce31). Insertion and skew over both clocks pass the own check on runI's routed ECO database (2.546 ns and 0.445 ns, flow SPEF), and clock-pin slew passes sign-off.
 - Post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`: repair on sign-off's extraction, changed cells legalized with the rest locked, only touched nets routed again (763 cells and 1,560 nets in runI), ports and SRAM outputs buffered, and every open net found after routing routed again (none in runI; scripts/open_nets.py).
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runI.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runI's base database (`make views views-clocks`, Liberty check passing); the ECO revision's were built on runD's, and runI's were being built when this was written.
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runI's databases of both revisions (`make views views-clocks`, Liberty check passing), and before on runD's; doc/integration.rst gives their clock insertion.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets.
 
 ## Open (signoff/pending)
