@@ -230,7 +230,15 @@ E9b    E9, with sg13g2_buf_1 and buf_2 kept out of       60          1.57 ns    
   buffers' inputs, and setup 0.28 ns worse on the same extraction. Rejected.
 
 E9 (E7 with the driver rule) is in flow/eco.tcl since d70540b. No whole run
-has used it yet: release run runI was cloned before it. What it leaves, the
+has used it yet: release run runI was cloned before it. The stage of
+d70540b on a copy of runI's routed database and sign-off's extraction of it
+(trial E9I, three threads, started 22:43 UTC) buffered 25 SRAM inputs and 28
+nets at their driver and changed 812 cells; its own count before
+legalization read 54 slew violations against the 74 of runI's own stage,
+with the same setup (-0.545 ns, TNS -5.06 ns). It was in its antenna
+rerouting at 23:55 UTC, so it has no figure on a rerouted database yet.
+runI's ECO database reads 39 slew misses at slow on the flow's own
+extraction (sign-off's reads 79). What it leaves, the
 new nets of the stage's own repair, needs their wires seen, for instance by
 a second round on the rerouted result, which was not tried.
 

@@ -69,6 +69,12 @@ gate) arrives at 2.456 ns and the capturing one's (the lane gate's tap) at
 0.19 ns, against 0.48 ns on runH's worst path; the data take 7.71 ns from
 the clock pin, against 7.31 ns in runH.
 
+When this record was written (23:55 UTC, 5 h 33 min after the start), the
+base sign-off had not yet reported drc (four of its six extra rule decks
+were done), goals, levels, faults and record, so runs/signoff.csv is not
+rewritten by runI; the own checks of both revisions run after both
+sign-offs and had not started.
+
 Clock tree (own check, scripts/clock_tree.tcl, run by hand on runI's ECO
 database while the sign-offs ran): core_clk latest 2.546 ns and 0.445 ns
 over both clocks' 7,723 sinks on the flow's extraction, 2.642 ns and
@@ -83,14 +89,14 @@ sign-off's extraction of it: under the revision's constraints the base read
 -1.494 ns and 4,190 slew violations on that extraction with the flow's SDC,
 the script changed 1,373 cells and rerouted 2,784 nets, and the open-net step
 found none open. Its sign-off (signoff/cowbird_enc_eco.toml, started about
-22:10) had reported, by 22:45 UTC:
+22:10) had reported, by 23:55 UTC:
 
 ::
 
     PASS  design, size, structure, bench, placement, parasitics, antenna,
           corners, equiv, grid, crossings, coverage, exceptions, clocks,
           constrained, sdc, macros, gatesim, frozen (6 of 6), power,
-          routing, mutants, rtl (6 of 6)
+          routing, mutants, rtl (6 of 6), ir, lvs (12 of 12)
     OPEN  electrical   9 of 19 items passed
         fail slew/func/slow_1p08V_125C: 316 pins over; worst clock_split_25/GATE
              2.241 ns (at most 0.8), gen_lane[1].u_lane/u_descriptor_gate/

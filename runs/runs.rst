@@ -161,6 +161,11 @@ E9                     a2988ec+    3      GDS (ECO stage)  -0.08     n/a       n
 E9b                    a2988ec+    3      GDS (ECO stage)  -0.36     -1.0      n/a     0         n/a               E9 with buf_1 and buf_2 kept out of
                                                                                                                    repair_design: 60 misses, rejected
                                                                                                                    (post-route-eco.rst)
+E9I                    d70540b     3      ECO stage        -0.55     -5.1      n/a     n/a       n/a               the flow's ECO stage with E9 on runI's
+                                                                                                                   routed database: 54 slew violations on
+                                                                                                                   its own count before legalization against
+                                                                                                                   74; rerouting unfinished at 23:55
+                                                                                                                   (post-route-eco.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route

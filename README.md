@@ -8,13 +8,13 @@ Routed database of run `runI` after its post-route ECO stage (commit 5a5eeca), d
 
 ## Status
 
-The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (22:50 UTC): the base revision's sign-off had not yet reported drc, goals, levels, faults and record, the ECO revision's not ir, lvs, drc, goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
+The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (23:55 UTC, 5 h 33 min after its start): neither revision's sign-off had yet reported drc (both were in the extra rule decks), goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
 
 The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 5a5eeca, started 18:22 UTC (runs/release-1.0.rst), unless the source says otherwise. 5a5eeca has the RTL of 5b89ca3 and the flow of 4ccce31 (runH's flow with the clock gate copies of trial E6b); later commits change records, documents, signoff/pending and eco/touched_instances.tsv only, except where the list below says otherwise.
 
 Since runI was cloned:
 
-- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); the misses left are on fanout buffers that the stage's own repair added, and one scan data input (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it.
+- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); the misses left are on fanout buffers that the stage's own repair added, and one scan data input (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it. The same stage on a copy of runI's routed database (trial E9I, three threads) had buffered 25 SRAM inputs and 28 nets at their driver and was in its antenna rerouting when this was written, with no result yet.
 - Trials judged and not kept: E8, the gated trees' root buffers moved beside their gates (core_clk's spread 0.246 ns on the estimate against 0.324 ns, setup on global routes -0.740 ns against -0.694 ns; runs/clock-gates.rst); R1, an RTL change that keeps the coders' fill tests in registers (-0.533 ns on global routes but -0.747 ns after the tree, a new mutant survivor and a failing mutant proof; runs/interleaver-timing.rst); E9b, the weakest buffers kept out of the ECO stage's repair (60 slew misses against E9's 44).
 - eco/touched_instances.tsv is rewritten by `make eco-touched` from runI's two databases, so runI's own check-eco-touched, which compares against the list committed at 5a5eeca (from runB), fails in that run; the committed list now matches runI's databases.
 
@@ -38,7 +38,7 @@ Since runI was cloned:
 
 ### ECO revision
 
-`make eco-revision` built the revision of runI from its ECO database (1,373 cells changed, 2,784 nets rerouted, no net left open). Its sign-off had reported all but ir, lvs, drc, goals, levels, faults and record when this was written (runs/release-1.0.rst); the own targets were read by hand with scripts/eco_targets.tcl.
+`make eco-revision` built the revision of runI from its ECO database (1,373 cells changed, 2,784 nets rerouted, no net left open). Its sign-off had reported all but drc, goals, levels, faults and record when this was written (runs/release-1.0.rst); the own targets were read by hand with scripts/eco_targets.tcl.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -48,6 +48,7 @@ Since runI was cloned:
 | hold buffers | under 8% of cell area | 581, 0.82% | scripts/eco_targets.tcl by hand, runI |
 | setup at slow, both modes | zero or better | func -0.701 ns (28 endpoints, TNS -9.07 ns, the base's class), shift +2.503 ns | signoff slack, runI |
 | equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen pass | signoff, runI |
+| LVS, routing, IR drop | as the base | pass | signoff lvs, routing, ir, runI |
 
 The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from runI's base and revision databases: 530 instances added and 874 resized (102 of them moved) of the base's 72,285.
 
