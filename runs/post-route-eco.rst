@@ -229,18 +229,18 @@ E9b    E9, with sg13g2_buf_1 and buf_2 kept out of       60          1.57 ns    
   made things worse: 60 misses, new ones on lane 0 interleaver fanout
   buffers' inputs, and setup 0.28 ns worse on the same extraction. Rejected.
 
-E9 (E7 with the driver rule) is in flow/eco.tcl since d70540b. No whole run
-has used it yet: release run runI was cloned before it. The stage of
-d70540b on a copy of runI's routed database and sign-off's extraction of it
-(trial E9I, three threads, started 22:43 UTC) buffered 25 SRAM inputs and 28
-nets at their driver and changed 812 cells; its own count before
-legalization read 54 slew violations against the 74 of runI's own stage,
-with the same setup (-0.545 ns, TNS -5.06 ns). It was in its antenna
-rerouting at 23:55 UTC, so it has no figure on a rerouted database yet.
-runI's ECO database reads 39 slew misses at slow on the flow's own
-extraction (sign-off's reads 79). What it leaves, the
-new nets of the stage's own repair, needs their wires seen, for instance by
-a second round on the rerouted result, which was not tried.
+E9 (E7 with the driver rule) went into flow/eco.tcl with d70540b, after
+release run runI was cloned. The stage of d70540b on a copy of runI's routed
+database and sign-off's extraction of it (trial E9I, three threads) buffered
+25 SRAM inputs and 28 nets at their driver and changed 812 cells; its own
+count before legalization read 54 slew violations against the 74 of runI's
+own stage, with the same setup (-0.545 ns). On the flow's own extraction of
+its rerouted result it read 54 slew misses at slow (worst 1.95 ns, an
+antenna diode's input) and setup -1.036 ns (TNS -55.2 ns), against 39
+misses and -0.894 ns (TNS -21.7 ns) for runI's own ECO database on the same
+measure. So the rules that helped on runH's database hurt on runI's; they
+were taken out of the flow again, and the stage is 5a5eeca's. Why the
+rerouted result of E9I is worse was not traced.
 
 Not checked
 -----------

@@ -141,7 +141,7 @@ E7                     a2988ec+    3      ECO stage        -0.35     -2.1      +
                                                                                                                    buffered, 60 slew misses after repair
                                                                                                                    against runH's 68; stopped in detailed
                                                                                                                    routing, not signed off; in the flow
-                                                                                                                   with E9 since d70540b
+                                                                                                                   with E9 in d70540b, out again
 E8                     5a5eeca+    3      global route     -0.74     -24.6     n/a     0         n/a               runH's placement; E6b and each gated tree's
                                                                                                                    root buffer moved beside its gate: core_clk
                                                                                                                    0.246 ns spread on the estimate (0.324 in
@@ -156,15 +156,16 @@ R1                     5a5eeca+    3      global route     -0.53     -7.1      +
 E9                     a2988ec+    3      GDS (ECO stage)  -0.08     n/a       n/a     0         n/a               runH's routed database; E7 and a buffer
                                                                                                                    beside the driver of each net still over
                                                                                                                    its slew limit: 44 slew misses at slow
-                                                                                                                   against 65 (flow SPEF); in the flow since
-                                                                                                                   d70540b (post-route-eco.rst)
+                                                                                                                   against 65 (flow SPEF); in the flow with
+                                                                                                                   d70540b, out again after E9I
+                                                                                                                   (post-route-eco.rst)
 E9b                    a2988ec+    3      GDS (ECO stage)  -0.36     -1.0      n/a     0         n/a               E9 with buf_1 and buf_2 kept out of
                                                                                                                    repair_design: 60 misses, rejected
                                                                                                                    (post-route-eco.rst)
-E9I                    d70540b     3      ECO stage        -0.55     -5.1      n/a     n/a       n/a               the flow's ECO stage with E9 on runI's
-                                                                                                                   routed database: 54 slew violations on
-                                                                                                                   its own count before legalization against
-                                                                                                                   74; rerouting unfinished at 23:55
+E9I                    d70540b     3      GDS (ECO stage)  -1.04     -55.2     n/a     0         n/a               the ECO stage with E9 on runI's routed
+                                                                                                                   database: 54 slew misses at slow against
+                                                                                                                   runI's 39 (flow SPEF), setup -1.036 ns
+                                                                                                                   against -0.894 ns; E9 taken out again
                                                                                                                    (post-route-eco.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 

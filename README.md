@@ -10,12 +10,12 @@ Routed database of run `runI` after its post-route ECO stage (commit 5a5eeca), d
 
 The design is **not signed off**, in either revision. Release 1.0 is not marked: run `runI`, the whole `make signoff` from a clean clone of 5a5eeca, had not completed when this was written (23:55 UTC, 5 h 33 min after its start): neither revision's sign-off had yet reported drc (both were in the extra rule decks), goals, levels, faults and record, and the own checks of both revisions run after those. Everything else of both sign-offs had reported: the base revision has setup and slew open, the ECO revision setup and transition open, and every other check that reported passes. The own clock check, which failed in runH, passes on runI's ECO database (run by hand).
 
-The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 5a5eeca, started 18:22 UTC (runs/release-1.0.rst), unless the source says otherwise. 5a5eeca has the RTL of 5b89ca3 and the flow of 4ccce31 (runH's flow with the clock gate copies of trial E6b); later commits change records, documents, signoff/pending and eco/touched_instances.tsv only, except where the list below says otherwise.
+The figures below come from run `runI`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of 5a5eeca, started 18:22 UTC (runs/release-1.0.rst), unless the source says otherwise. 5a5eeca has the RTL of 5b89ca3 and the flow of 4ccce31 (runH's flow with the clock gate copies of trial E6b); later commits change records, documents, signoff/pending and eco/touched_instances.tsv only; the flow is 5a5eeca's.
 
 Since runI was cloned:
 
-- The post-route ECO stage (flow/eco.tcl, d70540b) buffers each SRAM data input whose slow slew exceeds three quarters of the macro's limit beside its pin (trial E7), and after its repair_design puts a buffer beside the driver of each net still over its slew limit on sign-off's extraction, or makes a buffer driver the strongest (trial E9). On runH's routed database, through rerouting and the flow's own extraction, that took the slew misses at slow from 65 to 44 (worst 1.81 to 1.56 ns) with setup unchanged (-0.090 and -0.084 ns there); the misses left are on fanout buffers that the stage's own repair added, and one scan data input (runs/post-route-eco.rst). No whole run has used it, so the sign-off figures below are without it. The same stage on a copy of runI's routed database (trial E9I, three threads) had buffered 25 SRAM inputs and 28 nets at their driver and was in its antenna rerouting when this was written, with no result yet.
-- Trials judged and not kept: E8, the gated trees' root buffers moved beside their gates (core_clk's spread 0.246 ns on the estimate against 0.324 ns, setup on global routes -0.740 ns against -0.694 ns; runs/clock-gates.rst); R1, an RTL change that keeps the coders' fill tests in registers (-0.533 ns on global routes but -0.747 ns after the tree, a new mutant survivor and a failing mutant proof; runs/interleaver-timing.rst); E9b, the weakest buffers kept out of the ECO stage's repair (60 slew misses against E9's 44).
+- Trials E7 and E9 put two rules into the post-route ECO stage (d70540b): a buffer beside each SRAM data input whose slow slew exceeds three quarters of the macro's limit, and after repair_design a buffer beside the driver of each net still over its slew limit on sign-off's extraction. On runH's routed database they took the slew misses at slow on the flow's own extraction of the rerouted result from 65 to 44; on runI's (trial E9I) from 39 to 54, with setup -1.036 ns against -0.894 ns there. The rules were taken out again, so the flow is 5a5eeca's (runs/post-route-eco.rst).
+- Other trials judged and not kept: E8, the gated trees' root buffers moved beside their gates (core_clk's spread 0.246 ns on the estimate against 0.324 ns, setup on global routes -0.740 ns against -0.694 ns; runs/clock-gates.rst); R1, an RTL change that keeps the coders' fill tests in registers (-0.533 ns on global routes but -0.747 ns after the tree, a new mutant survivor and a failing mutant proof; runs/interleaver-timing.rst); E9b, the weakest buffers kept out of the ECO stage's repair (60 slew misses against E9's 44).
 - eco/touched_instances.tsv is rewritten by `make eco-touched` from runI's two databases, so runI's own check-eco-touched, which compares against the list committed at 5a5eeca (from runB), fails in that run; the committed list now matches runI's databases.
 
 ### Base revision
@@ -65,15 +65,15 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 ## Open (signoff/pending)
 
 - Setup at slow: -0.579 ns on 27 endpoints in runI (best -0.466 ns in runH), all in lane 1's interleaver, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved, span_floor, over_budget and room. The data path takes 7.71 ns from the clock pin through about 27 cells; the clock skew on it fell from 0.48 ns (runH) to 0.19 ns with the gate copies. The ECO stage can only size cells on routed nets (every rebuffer fails there, RSZ-0075); trial R1 moved the depth to the run counter's terms.
-- Slew: 79 pins over 1.2 ns at slow in runI, and SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, so detoured nets keep their slew; the ECO stage's driver and SRAM-input rules (d70540b, after runI) answer most of them, and what they leave is on the stage's own new fanout buffers.
+- Slew: 79 pins over 1.2 ns at slow in runI, and SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, so detoured nets keep their slew; an ECO-stage rule that buffered such nets at their driver helped on runH's database and hurt on runI's (trials E9, E9I), and was not kept.
 - The ECO revision: in runI, setup -0.701 ns in func (28 endpoints, the base's own class) and 316 pins over 0.8 ns at slow, 42 at typical, 8 SRAM inputs at fast, and 2 outputs over 300 fF; hold (with 60 ps), frozen, equiv and the own targets for instances and hold buffers pass.
 - The record check: runs/signoff.csv is rewritten only by a whole run with `--record` that completes. runI's had not completed when this was written, so the file still holds the figures of route-pass2 and the record check fails.
 
 ## Weaknesses
 
-- The trials E3 to E9b and R1 ran at four threads (E3 six, E7 two), from runH's placed or routed database or, for R1, from synthesis; runH and runI ran at eight. Their figures are not those a whole run at the pinned eight threads would give, though runI's tree stage gave E6b's figures to the digit.
+- The trials E3 to E9b, E9I and R1 ran at four threads (E3 six, E9I three, E7 two), from runH's placed or routed database or, for R1, from synthesis; runH and runI ran at eight. Their figures are not those a whole run at the pinned eight threads would give, though runI's tree stage gave E6b's figures to the digit.
 - Trial R1's mutant draw, on RTL whose m = 1 coders are those of main, found a survivor that main's draws have not: bit 3 of the sum in coder 1's short_after stuck at 0 (survivor 25). It was not analysed, so the bench may not see a wrong reservation test in the m = 1 coders.
-- The ECO stage's repair_design gives a net it splits a buffer sized for no wire, since a new net has no extraction; those buffers hold every slew miss that trial E9 left.
+- The ECO stage's repair_design gives a net it splits a buffer sized for no wire, since a new net has no extraction; such buffers hold all but one of the slew misses that trial E9 left on runH's database, and the ECO revision's worst (wire11725, a sg13g2_buf_1 on 311 fF).
 - The gate-term proof for the RTL before 7da7dd1 (cc4c60b) holds only under four assumptions on the lane's environment, not proved on the block. Its mutant is not drawn on 7da7dd1, and the proof was removed with it.
 - The cycle difference once seen in `test=fullbuffer` with the first interleaver attempt did not come back in four seeds; we take it to have come from a scratch monitor, which is not proved.
 - The core reset's last synchronizer stage drives every synchronous clear across the die; copying it per region failed the crossings check (one first stage may feed only one flop), so those paths stay long.
