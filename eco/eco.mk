@@ -4,6 +4,9 @@
 # only (eco/revision.tcl), in a flow variant of its own whose final report and
 # GDS the flow's own stages write. The base's files stay as they are; the
 # revision's constraints are a patched copy of them.
+REVISION1_VARIANT = revision1
+REVISION1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION1_VARIANT)
+REVISION1_PARASITICS = $(FLOW_WORK)/pre-revision1
 REVISION_VARIANT = revision
 REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION_VARIANT)
 REVISION_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cowbird_enc/$(REVISION_VARIANT)
@@ -15,6 +18,9 @@ REVISION_SDC = $(REVISION_COPY)/constraints/func.sdc $(REVISION_COPY)/constraint
 REVISION_TOUCHED = eco/touched_instances.tsv
 REVISION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION_VARIANT)
+REVISION1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION1_VARIANT)
+REVISION_SCRIPTS = eco/revision.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
 
 .PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched signoff-revision
 
@@ -29,14 +35,28 @@ $(REVISION_SDC) &: constraints/func.sdc constraints/shift.sdc eco/constraints.pa
 eco-constraints: $(REVISION_SDC)
 
 # REVISION DATABASE
-# Timed on sign-off's own extraction of the base database, like make eco.
-$(REVISION_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/revision.tcl flow/eco_route.tcl flow/eco_reroute.tcl \
-		scripts/open_nets.py $(REVISION_SDC)
+# Two rounds, like the base's post-route stage: round 1 (variant revision1)
+# is timed on sign-off's own extraction of the base database and written as
+# its variant's 6_final.odb with no report or GDS, only so that sign-off can
+# extract it; round 2 (variant revision) is timed on that extraction, which
+# holds the wires of round 1's buffers, and the flow's final report and GDS
+# stages run on its result.
+$(REVISION1_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
+	rm -rf $(REVISION1_RESULTS) $(REVISION1_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=eco -j $(THREADS) --out $(REVISION1_PARASITICS)
+	$(REVISION1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
+		REVISION_BASE=$(ECO_RESULTS) REVISION_PARASITICS=$(REVISION1_PARASITICS)/parasitics \
+		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc REVISION_ROUND=1
+	$(call reroute_open_nets,$(REVISION1_ORFS),$(REVISION1_RESULTS))
+	cp $(REVISION1_RESULTS)/6_1_fill.sdc $(REVISION1_RESULTS)/6_final.sdc
+	cp $(REVISION1_RESULTS)/6_1_fill.odb $(REVISION1_RESULTS)/6_final.odb
+
+$(REVISION_RESULTS)/6_final.gds: $(REVISION1_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
 	rm -rf $(REVISION_RESULTS) $(REVISION_PARASITICS)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=eco -j $(THREADS) --out $(REVISION_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(REVISION1_VARIANT) -j $(THREADS) --out $(REVISION_PARASITICS)
 	$(REVISION_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
-		REVISION_BASE=$(ECO_RESULTS) REVISION_PARASITICS=$(REVISION_PARASITICS)/parasitics \
-		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc
+		REVISION_BASE=$(REVISION1_RESULTS) REVISION_PARASITICS=$(REVISION_PARASITICS)/parasitics \
+		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc REVISION_ROUND=2
 	$(call reroute_open_nets,$(REVISION_ORFS),$(REVISION_RESULTS))
 	cp $(REVISION_RESULTS)/6_1_fill.sdc $(REVISION_RESULTS)/6_final.sdc
 	# One ORFS target a call: under make -j the GDS step would start before

@@ -1,9 +1,17 @@
 # INPUTS
 # REVISION_BASE is the results folder of the routed base database,
 # REVISION_PARASITICS sign-off's parasitics folder for it and REVISION_SDC
-# the revision's functional SDC; the rest comes from ORFS 'make run'.
+# the revision's functional SDC, REVISION_ROUND the round (1 unless set);
+# the rest comes from ORFS 'make run'.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUND
+# The revision runs twice: round 2 starts from round 1's routed result, timed
+# on sign-off's extraction of it, which sees the wires of round 1's buffers.
+# Round 1 names its delay cells eco_hold*, round N ecoN_hold*.
+set revision_round [expr {[env_var_exists_and_non_empty REVISION_ROUND] ? $::env(REVISION_ROUND) : 1}]
+set revision_prefix [expr {$revision_round == 1 ? "eco" : "eco$revision_round"}]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db {*}[hier_options] $::env(REVISION_BASE)/6_final.odb
@@ -84,7 +92,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach pin $pins {
         incr mended
         insert_buffer -buffer_cell $hold_cell -load_pins [get_full_name $pin] \
-            -buffer_name eco_hold$mended -net_name eco_hold_net$mended
+            -buffer_name ${revision_prefix}_hold$mended -net_name ${revision_prefix}_hold_net$mended
     }
     utl::info FLW 974 "Round [expr {$round + 1}]: a delay cell at each of [llength $pins] endpoints left by hold repair."
 }
@@ -102,6 +110,6 @@ revision_report "After repair, before legalization"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 set ::eco_before $before
-set ::eco_name revision
+set ::eco_name [expr {$revision_round == 1 ? "revision" : "revision$revision_round"}]
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

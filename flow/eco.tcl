@@ -8,10 +8,17 @@
 # stages run unchanged.
 #
 # Environment: ECO_BASE, the results folder of the routed database;
-# ECO_PARASITICS, sign-off's parasitics folder for that database; the flow's
-# own variables (ORFS 'make run').
+# ECO_PARASITICS, sign-off's parasitics folder for that database; ECO_ROUND,
+# the round (1 unless set); the flow's own variables (ORFS 'make run').
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUND
+# The stage runs twice: the second round is timed on sign-off's extraction
+# of the first round's routed result, which sees the wires of the first
+# round's buffers. Round 1 names its cells eco_*, round N ecoN_*.
+set eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db {*}[hier_options] $::env(ECO_BASE)/6_final.odb
@@ -92,11 +99,11 @@ foreach port [$block getBTerms] {
     if {!$logic} continue
     incr port_buffers
     if {[$port getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name eco_port$port_buffers \
-            -net_name eco_port_net$port_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name ${eco_prefix}_port$port_buffers \
+            -net_name ${eco_prefix}_port_net$port_buffers
     } else {
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports [$port getName]] \
-            -buffer_name eco_port$port_buffers -net_name eco_port_net$port_buffers
+            -buffer_name ${eco_prefix}_port$port_buffers -net_name ${eco_prefix}_port_net$port_buffers
     }
     utl::info FLW 958 "Port [$port getName] buffered."
 }
@@ -133,7 +140,7 @@ foreach inst [$block getInsts] {
         incr sram_buffers
         insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_sram$sram_buffers -net_name eco_sram_net$sram_buffers
+            -buffer_name ${eco_prefix}_sram$sram_buffers -net_name ${eco_prefix}_sram_net$sram_buffers
         utl::info FLW 956 [format "SRAM output %s buffered (%.1f fF)." [$iterm getName] [expr {$load * 1e15}]]
     }
 }
@@ -153,6 +160,6 @@ eco_report "After repair, before legalization"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 set ::eco_before $before
-set ::eco_name eco
+set ::eco_name $eco_prefix
 source [file join [file dirname [info script]] eco_route.tcl]
 file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -82,22 +82,42 @@ define reroute_open_nets
 endef
 
 # POST-ROUTE ECO
-# One round of repair on the routed database, timed on the parasitics that
-# sign-off extracts from it (flow/eco.tcl), in a variant of its own whose
-# final report and GDS the flow's own stages write. Its result is the base
-# revision's final database, which sign-off and the own checks judge.
+# Two rounds of repair on the routed database, each timed on the parasitics
+# that sign-off extracts from the database it starts from (flow/eco.tcl),
+# each in a variant of its own. Round 1 (variant eco1) starts from the routed
+# database; its result is written as that variant's 6_final.odb, with no
+# report or GDS, only so that sign-off can extract it. Round 2 (variant eco)
+# is timed on that extraction, which holds the wires of round 1's buffers
+# that round 1 itself could not see, and the flow's own final report and GDS
+# stages run on its result. That is the base revision's final database,
+# which sign-off and the own checks judge.
+ECO1_VARIANT = eco1
+ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO1_VARIANT)
+ECO1_PARASITICS = $(FLOW_WORK)/pre-eco1
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO1_VARIANT)
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO_VARIANT)
 ECO_PARASITICS = $(FLOW_WORK)/pre-eco
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SCRIPTS = $(FLOW_SOURCES)/flow/eco.tcl $(FLOW_SOURCES)/flow/eco_route.tcl $(FLOW_SOURCES)/flow/eco_reroute.tcl \
+	$(FLOW_SOURCES)/flow/gate_repair.tcl scripts/open_nets.py
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_SOURCES)/flow/eco.tcl $(FLOW_SOURCES)/flow/eco_route.tcl \
-		$(FLOW_SOURCES)/flow/eco_reroute.tcl $(FLOW_SOURCES)/flow/gate_repair.tcl scripts/open_nets.py
+$(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	rm -rf $(ECO1_RESULTS) $(ECO1_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=base -j $(THREADS) --out $(ECO1_PARASITICS)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_SOURCES)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO1_PARASITICS)/parasitics ECO_ROUND=1
+	$(call reroute_open_nets,$(ECO1_ORFS),$(ECO1_RESULTS))
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	cp $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=base -j $(THREADS) --out $(ECO_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(ECO1_VARIANT) -j $(THREADS) --out $(ECO_PARASITICS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SOURCES)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_BASE=$(FLOW_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics
+		ECO_BASE=$(ECO1_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_ROUND=2
 	$(call reroute_open_nets,$(ECO_ORFS),$(ECO_RESULTS))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	# One ORFS target a call: under make -j the GDS step would start before
