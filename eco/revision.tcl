@@ -111,5 +111,6 @@ revision_report "After repair, before legalization"
 # PLACEMENT AND ROUTING OF THE CHANGES
 set ::eco_before $before
 set ::eco_name [expr {$revision_round == 1 ? "revision" : "revision$revision_round"}]
+set ::eco_antenna_repair [expr {$revision_round != 1}]
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

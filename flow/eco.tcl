@@ -161,5 +161,6 @@ eco_report "After repair, before legalization"
 # PLACEMENT AND ROUTING OF THE CHANGES
 set ::eco_before $before
 set ::eco_name $eco_prefix
+set ::eco_antenna_repair [expr {$eco_round != 1}]
 source [file join [file dirname [info script]] eco_route.tcl]
 file copy -force $::env(ECO_BASE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -99,8 +99,15 @@ eco_detailed_route $route_args
 
 # Rerouted long nets can break the antenna rule again. repair_antennas
 # reports success even when it found nothing, so check_antennas decides.
+# The first of two rounds leaves this to the second (::eco_antenna_repair
+# 0): the second round's router runs anyway, its check covers the whole
+# design, and each repair here costs a whole detailed route (about 9 minutes
+# at eight threads in run runI's stage).
 set antenna_rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
     $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
+if {[info exists ::eco_antenna_repair] && !$::eco_antenna_repair} {
+    set antenna_rounds 0
+}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas
     eco_detailed_route $route_args
