@@ -20,7 +20,7 @@ REVISION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION_VARIANT)
 REVISION1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION1_VARIANT)
-REVISION_SCRIPTS = eco/revision.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
+REVISION_SCRIPTS = eco/revision.tcl flow/eco_rules.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
 
 .PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched signoff-revision
 

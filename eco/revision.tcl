@@ -67,9 +67,21 @@ foreach inst [$block getInsts] {
 }
 
 # TRANSITION AND HOLD
+# Round 2 also places buffers where repair cannot, as the base's last round
+# does (flow/eco_rules.tcl): at SRAM inputs over three quarters of their slow
+# limit, and at the driver of each net still over the 0.8 ns limit after
+# repair_design.
+source [file join [file dirname [info script]] .. flow eco_rules.tcl]
 global_route -start_incremental
 set repair_start [clock seconds]
+if {$revision_round >= 2} {
+    buffer_sram_inputs $revision_prefix
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$revision_round >= 2} {
+    buffer_detoured_drivers $revision_prefix
+    revision_report "After the detour rule"
+}
 set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -102,6 +114,14 @@ for {set round 0} {$round < 4} {incr round} {
 # Should buffering have taken a path below that, sizing alone repairs it.
 set setup_floor [expr {min($setup_before, 0.0)}]
 if {[worst_slack -max] < $setup_floor} {
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+}
+# FAILING PATHS
+# In round 2, a gate of the kit's only drive on a path that still fails
+# gets a buffer beside it that takes its load (flow/eco_rules.tcl), and
+# sizing follows.
+if {$revision_round >= 2 && [buffer_failing_path_drivers $revision_prefix]} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 }

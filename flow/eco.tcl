@@ -147,139 +147,11 @@ foreach inst [$block getInsts] {
 utl::info FLW 955 "$sram_buffers SRAM outputs buffered."
 
 # LAST-ROUND RULES
-# The last round also places buffers itself where its repair cannot: trial
-# E13 took run runI's ECO database with them from 79 slew misses at slow to
-# 28, worst 2.46 to 1.27 ns, and cleared the misses at typical (10) and fast
-# (8, SRAM data inputs), against trial E10's second round without them
-# (runs/eco-rounds.rst).
-
-# SRAM INPUTS
-# The three banks' write data come from the ingest unit in the west channel
-# on nets that reach all three banks, and repair buffers on such a net can
-# stand far from a bank's pins: in run runI lane 0's bank A_DIN[34] read
-# 0.762 ns at slow against the macro's 0.5952 ns (0.4695 ns at fast against
-# 0.38 ns). Every SRAM input whose slew at the slow corner on sign-off's
-# extraction exceeds three quarters of its slow limit gets a buffer beside
-# its pin, on the side the pins face, which then drives that pin alone;
-# repair_design sees to the net ahead of it.
-proc buffer_sram_inputs {prefix} {
-    set block [ord::get_db_block]
-    set sram_input_limit 0.5952
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            # the pin is found through its net: a bus index is a pattern to get_pins
-            set pin {}
-            foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
-                if {[lindex [sta::sta_to_db_pin $candidate] 0] eq $iterm} {
-                    lappend pin $candidate
-                }
-            }
-            if {[llength $pin] != 1} {
-                utl::error FLW 983 "SRAM pin [$iterm getName] is not in the timing graph."
-            }
-            set slew [get_property $pin slew_max]
-            if {$slew <= 0.75 * $sram_input_limit} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                utl::error FLW 984 "SRAM pin [$iterm getName] has no shape."
-            }
-            if {$y - [$box yMin] < [$box yMax] - $y} {
-                set y [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
-            } else {
-                set y [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
-            }
-            incr count
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${prefix}_sram_in$count -net_name ${prefix}_sram_in_net$count
-            utl::info FLW 988 [format "SRAM input %s buffered (%.3f ns at slow)." [$iterm getName] $slew]
-        }
-    }
-    utl::info FLW 989 "$count SRAM inputs buffered."
-}
-
-# DRIVERS OF DETOURED NETS
-# repair_design plans its sizes and buffers on each net's Steiner tree, so a
-# net whose route detours keeps its slew: in run runI lane 0's interleaver
-# gate _07152_ (sg13g2_o21ai_1, the kit's only drive) drove 161 fF of routed
-# wire to one input 171 um away, 2.46 ns on sign-off's extraction against
-# 1.2 ns, after both rounds' repair (trial E10). The pins still over their
-# limit after repair_design are read from the timer on sign-off's
-# extraction; each net with such a pin gets a buffer beside its driver that
-# drives the whole net, and a driver that is a buffer already is made the
-# kit's strongest. The report is parsed line by line, and a line that is not
-# understood stops the stage.
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -format end
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} continue
-        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> pin]} {
-            lappend pins $pin
-            continue
-        }
-        utl::error FLW 964 "Slew report line not understood: $line"
-    }
-    return [lsort -unique $pins]
-}
-
-proc buffer_detoured_drivers {prefix} {
-    set buffered 0
-    set resized 0
-    set strongest [[ord::get_db] findMaster sg13g2_buf_16]
-    set nets [dict create]
-    foreach name [slew_violators] {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} {
-            set pin [get_ports -quiet $name]
-            if {[llength $pin] == 1} continue
-            utl::error FLW 964 "Slew violator $name is not a pin."
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] != 1} continue
-        dict set nets [get_full_name $net] $net
-    }
-    dict for {net_name sta_net} $nets {
-        set db_net [sta::sta_to_db_net $sta_net]
-        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
-        set driver ""
-        foreach iterm [$db_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        # A port's net has the port buffers; an SRAM output has its own rule.
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-            if {$master ne "sg13g2_buf_16"} {
-                $inst swapMaster $strongest
-                incr resized
-                utl::info FLW 965 "Slew: [$inst getName] $master made sg13g2_buf_16 for $net_name."
-            }
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr buffered
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${prefix}_slew$buffered -net_name ${prefix}_slew_net$buffered
-        utl::info FLW 965 "Slew: $net_name gets a buffer beside its driver [$inst getName] ($master)."
-    }
-    utl::info FLW 966 "Slew: $buffered nets buffered at their driver, $resized buffers made the strongest."
-}
+# The last round also places buffers itself where its repair cannot
+# (flow/eco_rules.tcl). On run runI's ECO database, trial E14 (all three
+# rules) read setup -0.149 ns and 21 slew misses at slow, against -0.278 ns
+# and 34 for trial E10's second round without them (runs/eco-rounds.rst).
+source [file join [file dirname [info script]] eco_rules.tcl]
 
 if {$eco_round >= 2} {
     buffer_sram_inputs $eco_prefix
@@ -292,6 +164,13 @@ if {$eco_round >= 2} {
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
     -skip_gate_cloning -verbose
+if {$eco_round >= 2} {
+    if {[buffer_failing_path_drivers $eco_prefix]} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+            -skip_gate_cloning -verbose
+    }
+    eco_report "After the failing-path rule"
+}
 # Chains of rebuffer cells are not removed here: remove_buffers with global
 # routes in place crashed in GlobalRouter::removeNet (run grt-repair4).
 set ::gate_repair_estimate none
