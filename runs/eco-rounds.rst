@@ -84,3 +84,135 @@ extraction of it (scripts kept out of the repository):
 
 So on a routed database this OpenROAD build sizes and cannot buffer; a fix
 has to place its buffers itself.
+
+Trial E13: the second round with two rules of its own
+-----------------------------------------------------
+
+E10's round again, from the same database and extraction, with two rules
+that the second round alone applies (now in flow/eco_rules.tcl): a buffer
+beside each SRAM data input whose slow slew exceeds three quarters of the
+macro's 0.5952 ns, and, after repair_design, a buffer beside the driver of
+each net still over its slew limit on sign-off's extraction (a buffer that
+drives such a net is made sg13g2_buf_16 instead). Both rules were tried
+before in the single round (trials E7, E9 and E9I, runs/post-route-eco.rst),
+where they acted on hundreds of nets and were judged on the flow's own
+extraction; here they act on the few nets left after a first round, and the
+result is judged by sign-off. From its log:
+
+::
+
+    [INFO FLW-0989] 22 SRAM inputs buffered.
+    [INFO FLW-0966] Slew: 7 nets buffered at their driver, 0 buffers made the strongest.
+    [INFO FLW-0969] After the detour rule: 14 slew and 0 capacitance violations
+    [INFO FLW-0991] eco2 changed 116 cells and removed 0; 217 of 263 touched nets lost their wires.
+
+Trial E14: and a buffer at gates of one drive on failing paths
+--------------------------------------------------------------
+
+E13 with a third rule after repair_timing: each gate on a path that still
+fails, with no larger drive of its function in the kit, not a buffer and not
+on a clock net, driving more than 25 fF (50 fF from a drive of 2) on
+sign-off's extraction, gets an sg13g2_buf_4 beside it that takes its whole
+load, and repair_timing sizes again. A first version of the rule, tried in a
+scratch session, also picked the clock tree's buffers on the paths' clock
+side; the version run leaves out buffers and clock nets. It picked three
+gates:
+
+::
+
+    [INFO FLW-0967] Failing path: gen_lane[1].u_lane/u_interleaver/_10093_ (sg13g2_a22oi_1, 46.4 fF) gets a buffer beside it.
+    [INFO FLW-0967] Failing path: gen_lane[1].u_lane/u_interleaver/gen_coder[15].u_coder/_0527_ (sg13g2_nand3b_1, 50.7 fF) gets a buffer beside it.
+    [INFO FLW-0967] Failing path: gen_lane[1].u_lane/u_interleaver/_10140_ (sg13g2_nand3b_1, 37.6 fF) gets a buffer beside it.
+    [INFO FLW-0991] eco2 changed 123 cells and removed 0; 226 of 275 touched nets lost their wires.
+
+The round's own timer cannot judge this rule: after insert_buffer the
+driver keeps its old extracted net (now only the buffer's input) and the
+buffer's net has no extraction, so the scratch session read -0.514 ns
+after it. Only sign-off on the rerouted result counts. Detailed routing
+took four iterations (1,835 violations to 0), and antenna repair found 7
+nets and needed one more routing.
+
+Sign-off (``--only parasitics,timing``) on the results of the three
+trials, all from run runI's ECO database:
+
+=================================  ==========  ==========  ==========  ==========
+figure, sign-off, slow unless set  runI        E10         E13         E14
+=================================  ==========  ==========  ==========  ==========
+setup WNS, func                    -0.579 ns   -0.278 ns   -0.286 ns   -0.149 ns
+failing setup endpoints, func      27          5           11          3
+hold WNS (fast)                    +0.046 ns   +0.053 ns   +0.041 ns   +0.041 ns
+slew misses at slow                79          34          28          21
+worst slew at slow                 2.458 ns    2.460 ns    1.272 ns    1.26 ns
+slew misses at typical             10          10          0           0
+slew misses at fast                8           8           0           0
+capacitance misses at slow         0           0           0           1
+cells changed by the last round    763         87          116         123
+=================================  ==========  ==========  ==========  ==========
+
+E14's capacitance miss is lane 0's reorder buffer B_DOUT[3], 69.89 fF
+against the macro's 64 fF: the round buffered that output (48.6 fF before),
+but the buffer stands 193 um from the pin (at y 676.6 um, the pin at
+483.97 um), where legalization put it. The other two SRAM output buffers of
+the round stand 68 um below their pins, the nearest rows outside the
+macros' placement halo, so "beside the pin" is never closer than that.
+
+The remaining slew misses at slow are small (at most 1.27 ns against 1.2 ns)
+and lie on nets that the round's own repair_design made or changed
+(load_slew11298, wire11304, fanout11299) or on the merger's inputs; they
+have the extraction of the round before and not their own.
+
+E14 is the flow's second round since the commit that adds these rules
+(flow/eco.tcl, flow/eco_rules.tcl).
+
+Trial E12: the revision in two rounds
+-------------------------------------
+
+eco/revision.tcl with a round number, run twice on E10's base result
+(variant eco2), each round on sign-off's extraction of the database it
+starts from; round 1 with the antenna repair loop of the time, round 2
+without the last-round rules (they came later). Round 1 read 4,042 slew
+violations of the 0.8 ns limit before repair and changed 1,334 cells;
+round 2 read 250 on the extraction of round 1's result, inserted 28 buffers,
+resized 103 cells and changed 133. Sign-off of the revision
+(``signoff/cowbird_enc_eco.toml --only parasitics,timing``):
+
+=================================  ==================  ==================
+figure, sign-off, slow unless set  runI's revision     E12 (two rounds)
+=================================  ==================  ==================
+setup WNS, func                    -0.701 ns           -0.275 ns
+failing setup endpoints, func      28                  13
+hold WNS (fast, 60 ps)             +0.009 ns           +0.033 ns
+slew misses at slow (0.8 ns)       316, worst 2.241    79, worst 1.49 ns
+slew misses at typical             42                  14
+slew misses at fast                8 (SRAM A_DIN)      8 (SRAM A_DIN)
+capacitance misses at slow         2 (wire11725 355.5  1 (lane 0 reorder
+                                   fF)                 B_DOUT[3], 67.78 fF)
+=================================  ==================  ==================
+
+Its base (E10) had no SRAM-input rule, so the eight A_DIN misses at fast are
+the base's. The revision's second round now also applies the three rules of
+the base's last round; that version has not been run.
+
+Time
+----
+
+A round's repair takes one to two minutes; its detailed routing 16 minutes
+on four threads of a loaded machine, plus 13 minutes for each antenna
+repair. A first round now leaves antenna repair to the second (the second
+round's check covers the whole design), and writes no report or GDS. A
+whole ``make signoff`` with two rounds in each revision was estimated at
+about 5 h 45 min from a clean clone on eight threads (runJ took 2 h 42 min
+to the end of its one-round ECO stage); it has not been run.
+
+Not checked
+-----------
+
+- No trial of this page had DRC, LVS, equivalence or a whole sign-off; only
+  parasitics and timing (which holds electrical and slack) were run.
+- The two-round flow as committed (round 1 without antenna repair, round 2
+  with the three rules, the revision's round 2 with them too) has not run
+  as a whole: E14 is the base's second round on runI's one-round ECO
+  database, and E12 the revision without the rules.
+- Clock skew, sign-off's figure over both clocks: 0.494 ns (runI), 0.492 ns
+  (E10), 0.493 ns (E13), 0.497 ns (E14); the own clock check was not run on
+  the trials.
