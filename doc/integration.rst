@@ -7,14 +7,16 @@ revisions with the same outline, pins and supply straps. This note gives
 what the chip must provide at the block's boundary and what it can rely on
 there.
 
-Figures taken from a layout are those of run runI, a whole build and
-sign-off from a clean clone of commit 5a5eeca (RTL of 5b89ca3, the flow with
-the clock gate copies; runs/release-1.0.rst), unless a paragraph names
-another run. Release 1.0 is not marked, and the design is not signed off. In
-runI the base revision misses setup by 0.58 ns at the slow corner on 27
-endpoints of one lane's interleaver, and 79 pins exceed the slew limit at
+Figures taken from a layout are those of release 1.0, run runJ: a whole
+``make signoff`` from a clean clone of commit 1f068f2 (runs/release-1.0.rst),
+which built the routed, ECO and revision databases of run runI (commit
+5a5eeca, the same RTL and flow) bit for bit, so the figures of runI's
+views quoted below hold for release 1.0. The design is not signed off. In
+release 1.0 the base revision misses setup by 0.58 ns at the slow corner on
+27 endpoints of one lane's interleaver, and 79 pins exceed the slew limit at
 slow (8 SRAM data inputs at fast); the ECO revision's misses are in the
-README. The README lists each open item.
+README. The README lists each open item, and what main has changed since
+the release.
 
 Revisions
 ---------

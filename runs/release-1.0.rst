@@ -1,5 +1,128 @@
-Release 1.0: make signoff from a clean clone (runs runD, runH and runI)
-========================================================================
+Release 1.0: make signoff from a clean clone (runs runD, runH, runI and runJ)
+===============================================================================
+
+Release 1.0 is commit 1f068f2 and run runJ. The design is not signed off:
+each revision's open items are in signoff/pending, and the README gives
+them with their best figures.
+
+Run runJ
+--------
+
+Run ``runJ`` is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh
+clone of commit 1f068f2, with build/ a link to an empty cache folder,
+started at 00:39 UTC with HOME unset in its environment. 1f068f2 has the RTL
+and flow of 5a5eeca (run runI); it differs in records and in leaving the
+kit's extra rule decks out of both sign-offs (``decks.extra_rules = false``
+in both configurations), since the fifth of them had not finished after
+2 h 40 min in runs runH and runI.
+
+The flow reached its routed database at 02:21 and the post-route ECO stage
+ended at 03:21; the ECO revision was built by 04:10. Detailed routing,
+the ECO database and the revision database came out bit for bit as runI's
+(the SHA-1 of 5_2_route.odb, eco/6_final.odb and revision/6_final.odb are
+equal in both runs), so runI's stage figures below hold for runJ too.
+
+Base revision (from the command's output)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  design, size, structure, placement, bench (16 of 16), parasitics,
+          antenna, grid, crossings, coverage, equiv (6 of 6), corners,
+          macros, gatesim (24 of 24), exceptions, clocks (16 of 16),
+          constrained, sdc, power, routing, rtl (6 of 6), mutants (2 of 2),
+          ir, drc (3 of 3), goals (2 of 2)
+    OPEN  electrical   13 of 19 items passed (79 pins over 1.2 ns at slow,
+          worst 2.458 ns; 10 at typical; 8 SRAM A_DIN at fast)
+    OPEN  slack        38 of 39 items passed (func setup -0.57934 ns at slow,
+          27 of 16352 endpoints, 6.823 ns in all)
+    ERROR lvs          6 of 7 items passed: "magic exited with -11:
+          Switching to BOX tool."
+    N/A   lock, frozen, rebuilt, levels, faults; record (18 figures
+          written to runs/signoff.csv)
+    SIGNOFF FAIL cowbird_enc (not signed off): 25 passed; failed: lvs;
+          open: slack, electrical
+
+drc ran the kit's main decks only; the command notes that the extra rules
+were not run (``decks.extra_rules`` is false) and that density was not
+checked. The mutants check's two survivors are those that
+``make mutant-proofs`` proves change no output.
+
+lvs: magic crashed about a minute after it started, with a null pointer in
+libc (the kernel log reads "magicdnull ... segfault at 0 ... in libc.so.6").
+runI passed lvs on a GDS with the same content. The run's environment had
+HOME unset (it was started with ``env -u HOME``), and magic looks for a
+start-up file in the home folder. ``HOME=<an empty folder> signoff run
+signoff/cowbird_enc.toml --only lvs -j 2 --out build/signoff/lvs-base`` in
+the same clone, on the same files, then passed: ``PASS lvs 12 of 12 items
+passed, 1135 s``. So the base revision's lvs passes, but not inside the
+release run.
+
+Worst slack of each mode and corner equals runI's table below to the
+digit (-0.579, +1.904 and +2.563 ns setup in func at slow, typical and fast;
++0.046 ns hold at fast).
+
+
+ECO revision (from the command's output)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  design, size, structure, crossings, placement, bench (16 of 16),
+          parasitics, corners, equiv (6 of 6), grid, antenna, coverage,
+          clocks, exceptions, constrained, sdc, macros, frozen (6 of 6),
+          gatesim (24 of 24), power, routing, rtl (6 of 6), mutants, ir,
+          drc, goals (2 of 2)
+    OPEN  electrical   9 of 19 items passed (316 pins over 0.8 ns at slow,
+          worst clock_split_25/GATE 2.241 ns; 2 pins over 300 fF at slow,
+          wire11725/X 355.5 fF; 42 and 1 at typical; 8 SRAM A_DIN at fast)
+    OPEN  slack        38 of 39 items passed (func setup -0.70073 ns at
+          slow, 28 endpoints, from coder 15's holds_word)
+    ERROR lvs          6 of 7 items passed: magic exited with -11
+    N/A   lock, rebuilt, levels, faults; record (figures written)
+    SIGNOFF FAIL cowbird_enc_eco (not signed off): 26 passed; failed: lvs;
+          open: slack, electrical
+
+lvs run again in the same way (``--only lvs --out
+build/signoff/lvs-revision``, HOME set to an empty folder): ``PASS lvs 12
+of 12 items passed, 1231 s``.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ran every own check after both sign-offs and failed on
+two:
+
+::
+
+    PASS removed / added-moved / hold-area   530 added and 102 moved, 0.87%;
+         581 hold buffers, 0.82% of standard-cell area
+    FAIL setup/func      -0.701 ns at slow (sign-off), limit 0
+    PASS setup/shift     2.503 ns at slow (sign-off), limit 0
+    ECO TARGETS FAIL (1)
+    (check-eco-touched: 1404 instances touched, equal to the committed list)
+    CLOCK TREE CHECK PASS   core_clk 2.546 ns, cfg_clk 2.395 ns, skew over
+                            both clocks 0.445 ns over 7723 sinks
+    HOLD BUFFER CHECK PASS  581 hold buffers, 0.82%
+    FAIL utilization   54.02% (cells 949018 um2, macros 788596 um2,
+                       core 3216606 um2), target 53.0% +/- 1.0
+    PASS aspect, halo, keep-out, orientation, pin-sides, layers,
+         scan-chains (8 chains, 7713 of 7713 scan flops)
+    FLOORPLAN CHECK FAIL (1)
+    feed points equal signoff/cowbird_enc.sources.toml
+    PASS: 4825 shifts through 8 chains, every bit out as shifted in
+    PASS: 9 control outputs known from cycle 4 of reset through 50 cycles
+    PASS  the SDC written between stages (10 files)
+    PASS: lost-reset and fill-test change no output from a start of zeros
+    PASS: 60,539 cells, as the synthesis report counts them
+
+The same floorplan check on runJ's placed database reads 53.69% and on its
+routed database before the ECO stage 53.98% (both pass, run by hand after
+the run); the ECO stage's upsizing of synthesized cells takes the final
+database 0.02 point over the tolerance.
+
+The run ended at 04:49 UTC, 4 h 10 min after its start, with make's
+status 2. runs/signoff.csv is runJ's (both revisions, ``--record``).
 
 Run runI
 --------

@@ -167,6 +167,23 @@ E9I                    d70540b     3      GDS (ECO stage)  -1.04     -55.2     n
                                                                                                                    runI's 39 (flow SPEF), setup -1.036 ns
                                                                                                                    against -0.894 ns; E9 taken out again
                                                                                                                    (post-route-eco.rst)
+runJ                   1f068f2     3      GDS, sign-off    -0.58     -6.8      +0.05   0         72,285 routed     release 1.0: make signoff from a clean
+                                                                                                                   clone; runI's databases bit for bit; lvs
+                                                                                                                   crashed (HOME unset), passes run again
+                                                                                                                   (release-1.0.rst)
+E10                    1f068f2+    3      GDS (2nd ECO)    -0.28     n/a       +0.05   0         n/a               second ECO round on runI's ECO database:
+                                                                                                                   34 slew misses at slow against 79
+                                                                                                                   (eco-rounds.rst)
+E13                    1f068f2+    3      GDS (2nd ECO)    -0.29     n/a       +0.04   0         n/a               E10 with SRAM-input and detour-driver
+                                                                                                                   rules: 28 slew misses at slow, none at
+                                                                                                                   typical and fast (eco-rounds.rst)
+E14                    1f068f2+    3      GDS (2nd ECO)    -0.15     -0.3      +0.04   0         n/a               E13 with buffers at one-drive gates on
+                                                                                                                   failing paths: 21 slew misses, 1 SRAM
+                                                                                                                   output over 64 fF; on main since 0c78944
+                                                                                                                   (eco-rounds.rst)
+E12                    1f068f2+    3      GDS (revision)   -0.28     -1.4      +0.03   0         n/a               the ECO revision in two rounds on E10:
+                                                                                                                   79 misses of 0.8 ns at slow against
+                                                                                                                   316 (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -174,7 +191,9 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage. Hold is the worst hold slack at the fast corner, before any hold repair up to
+sign-off's figures after the post-route ECO stage, as does runJ; E10, E12,
+E13 and E14 give sign-off's figures (parasitics and timing only) on their
+results, E12's in the revision's own constraints (hold with 60 ps). Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
 run trial-tree on. Overflow is the number of overflowing gcells at the end
 of global routing (yes where the incremental route after a repair ended
