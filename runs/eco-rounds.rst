@@ -164,6 +164,40 @@ have the extraction of the round before and not their own.
 E14 is the flow's second round since the commit that adds these rules
 (flow/eco.tcl, flow/eco_rules.tcl).
 
+Trial E15: main's base stage as committed
+-----------------------------------------
+
+``make <results>/eco/6_final.gds THREADS=4 NUM_CORES=4`` in a clone of
+8a6b149 (the flow of main since 0c78944), with the base variant's routed
+database, SDC and synthesized netlist copied from release run runJ: round 1
+(variant eco1) from sign-off's extraction of the routed database, without
+antenna repair, then round 2 (variant eco) from sign-off's extraction of
+round 1's result, with the three last-round rules, then the flow's report
+and GDS. Four threads on a machine shared with runJ's sign-offs: round 1
+took 29 minutes and changed 763 cells (as runI's stage did), round 2 from
+04:43 to 05:28 and changed 118 (2 SRAM outputs, 22 SRAM inputs, 8 detoured
+nets and 3 one-drive gates buffered); its antenna loop found 30 nets, then
+5, then none, and the report and GDS ended at 05:35. Sign-off
+(``--only parasitics,timing,antenna``, HOME set):
+
+=================================  ==================  ==================
+figure, sign-off, slow unless set  runJ (one round)    E15 (main's flow)
+=================================  ==================  ==================
+setup WNS, func                    -0.579 ns           -0.150 ns
+failing setup endpoints, func      27                  3 (TNS -0.318 ns)
+hold WNS (fast)                    +0.046 ns           +0.036 ns
+slew misses at slow                79                  16, worst 1.28 ns
+slew misses at typical, fast       10, 8               0, 0
+capacitance misses at slow         0                   1 (lane 0 reorder
+                                                       B_DOUT[3], 69.89 fF)
+antenna                            pass                pass
+clock skew (sign-off's figure)     0.494 ns            0.496 ns
+=================================  ==================  ==================
+
+The three failing endpoints start at lane 1 coder 13's fill_q[2] and end at
+words_reserved. E15 had no DRC, LVS, equivalence or whole sign-off, and the
+revision was not built from it.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
@@ -209,10 +243,10 @@ Not checked
 
 - No trial of this page had DRC, LVS, equivalence or a whole sign-off; only
   parasitics and timing (which holds electrical and slack) were run.
-- The two-round flow as committed (round 1 without antenna repair, round 2
-  with the three rules, the revision's round 2 with them too) has not run
-  as a whole: E14 is the base's second round on runI's one-round ECO
-  database, and E12 the revision without the rules.
+- The two-round flow as committed has not run as a whole: E15 ran the
+  base's two rounds as committed, with parasitics, timing and antenna
+  checked only; the revision's two rounds with the rules have not run (E12
+  ran them without the rules, on E10's base).
 - Clock skew, sign-off's figure over both clocks: 0.494 ns (runI), 0.492 ns
   (E10), 0.493 ns (E13), 0.497 ns (E14); the own clock check was not run on
   the trials.

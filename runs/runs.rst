@@ -184,6 +184,10 @@ E14                    1f068f2+    3      GDS (2nd ECO)    -0.15     -0.3      +
 E12                    1f068f2+    3      GDS (revision)   -0.28     -1.4      +0.03   0         n/a               the ECO revision in two rounds on E10:
                                                                                                                    79 misses of 0.8 ns at slow against
                                                                                                                    316 (eco-rounds.rst)
+E15                    8a6b149     3      GDS (2 rounds)   -0.15     -0.3      +0.04   0         n/a               main's base ECO stage as committed, both
+                                                                                                                   rounds, on runJ's routed database: 16
+                                                                                                                   slew misses at slow, antenna passing
+                                                                                                                   (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -192,7 +196,7 @@ from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
 sign-off's figures after the post-route ECO stage, as does runJ; E10, E12,
-E13 and E14 give sign-off's figures (parasitics and timing only) on their
+E13, E14 and E15 give sign-off's figures (parasitics and timing only) on their
 results, E12's in the revision's own constraints (hold with 60 ps). Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
 run trial-tree on. Overflow is the number of overflowing gcells at the end

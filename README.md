@@ -12,7 +12,7 @@ The design is **not signed off**, in either revision. **Release 1.0 is commit 1f
 
 1f068f2 differs from 5a5eeca only in records and in leaving the kit's extra rule decks out of sign-off (`decks.extra_rules = false`, as a release of a block over 10,000 cells does): the fifth extra deck had not finished after 2 h 40 min in runs runH and runI, so no whole `make signoff` could end in a session. The main decks pass; five of the six extra decks passed on runI's base revision with no marker, and the sixth has never finished here.
 
-Since release 1.0, main (this commit) builds the post-route ECO stage and the ECO revision in two rounds, each round timed on sign-off's extraction of the database it starts from, and the last round places buffers at SRAM inputs, at the drivers of detoured nets and at gates of the kit's only drive on failing paths (flow/eco_rules.tcl, runs/eco-rounds.rst). On runI's databases the base's second round took setup from -0.579 to -0.149 ns and the slew misses at slow from 79 to 21, with none left at typical and fast (trial E14), and the revision's second round (without the rules) took its setup from -0.701 to -0.275 ns and its misses at slow from 316 to 79 (trial E12). Those trials had parasitics and timing only; the two-round flow has not run whole, so release 1.0's figures below are those of record.
+Since release 1.0, main (this commit) builds the post-route ECO stage and the ECO revision in two rounds, each round timed on sign-off's extraction of the database it starts from, and the last round places buffers at SRAM inputs, at the drivers of detoured nets and at gates of the kit's only drive on failing paths (flow/eco_rules.tcl, runs/eco-rounds.rst). Trial E15 ran main's base stage as committed (both rounds) on runJ's routed database: setup -0.150 ns on 3 endpoints, 16 slew misses at slow (worst 1.28 ns), none at typical and fast, one SRAM output at 69.89 fF against 64, antenna passing. On runI's databases the revision's second round (without the rules) took its setup from -0.701 to -0.275 ns and its misses at slow from 316 to 79 (trial E12). Those trials had parasitics and timing only; the two-round flow has not run whole, so release 1.0's figures below are those of record.
 
 ### Base revision
 
@@ -20,9 +20,9 @@ Every figure is from release run `runJ` (1f068f2) unless the source names anothe
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.579 ns at slow (27 of 16,352 endpoints, TNS -6.82 ns), all in lane 1's interleaver, coder 15's fill_q[1] to words_reserved[7] worst; shift +1.790 ns. Best so far -0.149 ns (trial E14, main's two-round ECO, parasitics and timing only) | signoff slack, runJ; runs/eco-rounds.rst |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.579 ns at slow (27 of 16,352 endpoints, TNS -6.82 ns), all in lane 1's interleaver, coder 15's fill_q[1] to words_reserved[7] worst; shift +1.790 ns. Best so far -0.149 ns (trial E14) and -0.150 ns with main's base flow as committed (trial E15), parasitics and timing only | signoff slack, runJ; runs/eco-rounds.rst |
 | hold | 40 ps uncertainty | +0.046 ns at fast, +0.072 ns at typical, +0.093 ns at slow, both modes | signoff slack, runJ |
-| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 79 pins over at slow (worst 2.458 ns, a lane 0 interleaver gate input behind a detoured net), 10 at typical (worst 1.455 ns, the same pin), 8 at fast (SRAM A_DIN of lane 0's bank, worst 0.4695 ns against 0.38 ns); no load miss. Best so far 21 at slow, none at typical and fast, one SRAM output over its 64 fF (trial E14) | signoff electrical, runJ; runs/eco-rounds.rst |
+| max transition, load | 1.2 ns; cells' and SRAMs' own limits | 79 pins over at slow (worst 2.458 ns, a lane 0 interleaver gate input behind a detoured net), 10 at typical (worst 1.455 ns, the same pin), 8 at fast (SRAM A_DIN of lane 0's bank, worst 0.4695 ns against 0.38 ns); no load miss. Best so far 16 at slow (worst 1.28 ns), none at typical and fast, one SRAM output at 69.89 fF against 64 (trial E15, main's base flow) | signoff electrical, runJ; runs/eco-rounds.rst |
 | clock-pin slew | 150 ps at typical | passes | signoff clocks, runJ |
 | insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk latest 2.546 ns, cfg_clk 2.395 ns, skew over both clocks' 7,723 sinks 0.445 ns (flow SPEF of the ECO database); sign-off's own figures on its SPEF 2.317 ns mean arrival, 0.494 ns skew | scripts/clock_tree.tcl (make signoff), runJ |
 | equivalence | netlist equal to the RTL | equiv (6 of 6) and rtl (6 of 6) pass | signoff equiv, rtl, runJ |
@@ -66,8 +66,8 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 
 ## Open (signoff/pending)
 
-- Setup at slow: -0.579 ns on 27 endpoints in runJ, all in lane 1's interleaver, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved, span_floor, over_budget and room. The data path takes 7.71 ns from the clock pin through about 27 cells, several of them of the kit's only drive on 40 to 50 fF. repair_timing can only size on routed nets (every rebuffer fails, RSZ-0075; a probe found why, RSZ-0074); main's second ECO round places buffers at such gates itself and reached -0.149 ns on 3 endpoints (trial E14), not yet in a whole run. Trial R1 (registered fill tests) moved the depth to the run counter's terms.
-- Slew: 79 pins over 1.2 ns at slow in runJ, 10 at typical, and 8 SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, cannot size one-drive gates, and sizes its own new buffers for no wire; main's second round took this to 21 pins at slow, none at typical or fast, with one SRAM output over 64 fF (trial E14).
+- Setup at slow: -0.579 ns on 27 endpoints in runJ, all in lane 1's interleaver, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved, span_floor, over_budget and room. The data path takes 7.71 ns from the clock pin through about 27 cells, several of them of the kit's only drive on 40 to 50 fF. repair_timing can only size on routed nets (every rebuffer fails, RSZ-0075; a probe found why, RSZ-0074); main's second ECO round places buffers at such gates itself and reached -0.150 ns on 3 endpoints (trial E15, main's base flow on runJ's routed database), not yet in a whole run. Trial R1 (registered fill tests) moved the depth to the run counter's terms.
+- Slew: 79 pins over 1.2 ns at slow in runJ, 10 at typical, and 8 SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, cannot size one-drive gates, and sizes its own new buffers for no wire; main's two rounds took this to 16 pins at slow (worst 1.28 ns), none at typical or fast, with one SRAM output at 69.89 fF against its 64 fF (trial E15).
 - The ECO revision: in runJ, setup -0.701 ns in func (28 endpoints, the base's own class; the own setup target fails too) and 316 pins over 0.8 ns at slow, 42 at typical, 8 SRAM inputs at fast, and 2 outputs over 300 fF; hold (with 60 ps), frozen, equiv and the own targets for instances and hold buffers pass. A revision in two rounds reached -0.275 ns and 79 pins at slow (trial E12).
 - LVS inside the release run: magic crashed in both revisions' sign-offs of runJ, which ran with HOME unset; run again with HOME set, lvs passes in both (12 of 12). No whole run has yet passed lvs with the extra decks left out.
 - Utilization on the routed database: 54.02% against the specification's 53% starting utilization with the own check's tolerance of one point; the placed database reads 53.69% and the routed one before the ECO stage 53.98%. The check counts every synthesized cell at its final size, so the ECO stage's upsizing (479 cells in runJ) adds to it; main's second round will add more. Not a sign-off check, so not in signoff/pending.
@@ -89,7 +89,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Run runB was cloned at 45996de and pulled to c556cba for its ECO stage, which changed only the ECO scripts and make files. The open-net step of runB-eco2 was run by hand with the recipe's commands, in a checkout of c94e89c whose RTL, tests and proofs were set back to c556cba's.
 - The router changed clock nets that the ECO stage did not touch and left them open in runH and earlier runs; the open-net step finds and mends that (none in runI or runJ), but the router's changes to untouched nets are otherwise not controlled.
 - Once, in CI, the sign-off command's mutant check stopped inside the command (FileNotFoundError on a proof log) and passed when run again.
-- The trials E10 to E14 ran at four threads, on runI's databases, with parasitics and timing only (no DRC, LVS or equivalence); their figures are not those of a whole run at the pinned eight threads.
+- The trials E10 to E15 ran at four threads, on runI's (E15 runJ's) databases, with parasitics and timing only (E15 antenna too; no DRC, LVS or equivalence); their figures are not those of a whole run at the pinned eight threads.
 - The last-round rules place a buffer "beside" an SRAM pin or a driver; legalization can move it far (E14's buffer for lane 0's reorder B_DOUT[3] stood 193 um from the pin), since the macros' halos leave no rows within 68 um of their pin edges.
 - runJ was started with HOME unset, which the README's CI note does not cover (CI runs with an empty HOME folder); magic needs HOME set.
 - The chip's TopMetal2 strap pitch (100 um per net pair) behind the feed points is assumed, as the integration notes state.
