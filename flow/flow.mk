@@ -167,7 +167,7 @@ check-hold-buffers:
 
 check-final-floorplan:
 	mkdir -p $(FLOW_LOGS)
-	FLOW_STAGE=routed FLOW_ODB=$(FINAL_ODB) \
+	FLOW_STAGE=routed FLOW_ODB=$(FINAL_ODB) FLOW_PLACED_ODB=$(PLACED_ODB) \
 		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_final_floorplan.log scripts/check_floorplan.tcl
 
 # The feed points follow the grid, which is fixed at floorplan: the committed

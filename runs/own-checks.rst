@@ -42,6 +42,9 @@ resync, abort                             word, a start expected to pass, TAKEN 
                                                                                              descriptor 0)
 regions (scripts/check_floorplan.tcl)     a copy of the placed database with one ingest      one cell lies outside u_ingest, FAIL regions,
                                           cell moved into lane 1's strip                     exit 1
+utilization at placed sizes on a routed    ``FLOW_PLACED_ODB`` naming a file that does not    FAIL utilization placed database ... does not
+database (scripts/check_floorplan.tcl)     exist; ``EXPECT_UTILIZATION=55``, both on runJ's   exist; FAIL utilization 53.69% ... target
+                                          ECO database                                       55.0%; FLOORPLAN CHECK FAIL (1), exit 1 each
 written SDC (scripts/                     the floorplan SDC that the flow of 585ef88 wrote   FAIL 2_floorplan.sdc: 2 of 4 exceptions lost
 check_written_sdc.py)                     (run clean-585ef88)                                their objects; exit 1
 ========================================  =================================================  ===============================================
@@ -55,6 +58,12 @@ session: the trial tree (RTL of 9977f7d) for the clock-tree, hold-buffer,
 floorplan and feed-point checks, the placed and trial-tree netlists for the
 scan shift, and the placed database of dc2f11c for the cleared-register
 check.
+
+The routed database's count at placed sizes (``FLOW_PLACED_ODB``) was run on
+the ECO database and placed database of release run runJ, with the script
+of the commit that added it: 53.69% at placed sizes (the placed database's
+own figure), 53.83% at present sizes with the own tree's clock cells set
+apart, where the check before counted those cells too and read 54.02%.
 
 The written-SDC check was run on the floorplan SDC of run clean-585ef88
 (fails) and on the six SDC files, synthesis to clock tree, of runs grt-repair1

@@ -12,6 +12,7 @@ if {$stage ni {placed routed}} {
     error "FLOW_STAGE is $stage, expected placed or routed"
 }
 set config [expect FLOW_CONFIG flow/config.mk]
+set placed_odb [expect FLOW_PLACED_ODB build/flow/results/ihp-sg13g2/cowbird_enc/base/3_3_place_gp.odb]
 set target_utilization [expect EXPECT_UTILIZATION 53.0]
 set target_aspect [expect EXPECT_ASPECT 1.4]
 set min_halo [expect EXPECT_MIN_HALO 20.0]
@@ -48,15 +49,39 @@ while {[gets $file line] >= 0} {
 close $file
 
 # UTILIZATION
-# Cells and macros over the core, as the placer sees them before the tree and
-# repair. On a later database the cells that the tree, repair and routing
-# added are set apart: antenna diodes, and every cell the resizer made except
-# the tie cells and the port buffers (input<N>, output<N>) that exist at
-# placement. The remaining cells are counted at their present size, so
-# upsizing reads slightly high.
+# The specification's figure is the starting utilization: cells and macros
+# over the core, counted on the scan-replaced netlist at placement, before
+# the tree and repair. On the placed database it is read directly. On a later
+# database the cells that the tree, repair and routing added are set apart
+# (antenna diodes, and every cell the resizer made except the tie cells and
+# the port buffers input<N> and output<N> that exist at placement, and the
+# clock cells that the own tree script adds, named clock_* and cfg_clock_*),
+# and each remaining cell is counted at its size on the placed database, read as a
+# second database: the post-route stages upsize synthesized cells, which is
+# repair, not starting size (release run runJ read 54.02% at present sizes
+# against 53.69% placed). A remaining cell that the placed database lacks
+# fails the check. The figure at present sizes is printed too.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
+set placed_sizes {}
+if {$stage eq "routed"} {
+    if {![file exists $placed_odb]} {
+        verdict 0 utilization "placed database $placed_odb does not exist"
+    } else {
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $placed_odb
+        set placed_sizes [dict create]
+        foreach inst [[[$placed_db getChip] getBlock] getInsts] {
+            set master [$inst getMaster]
+            dict set placed_sizes [$inst getName] \
+                [list [$master getName] [expr {double([$master getWidth]) * [$master getHeight]}]]
+        }
+    }
+}
 set cell_area 0.0
+set present_area 0.0
+set resized 0
+set missing {}
 set added_area 0.0
 set fill_area 0.0
 set tap_area 0.0
@@ -76,18 +101,47 @@ foreach inst [$block getInsts] {
             && ![regexp {^(input|output)\d+$} [$inst getName]])} {
         set added_area [expr {$added_area + $area}]
     } elseif {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} {
-        set cell_area [expr {$cell_area + $area}]
+        set present_area [expr {$present_area + $area}]
+        if {$stage eq "placed"} {
+            set cell_area [expr {$cell_area + $area}]
+        } elseif {[regexp {^(cfg_)?clock_} [$inst getName]]} {
+            # the clock trunk, branches, taps, balance buffers and clock-gate
+            # copies that flow/clock_trunk.tcl adds after placement
+            set added_area [expr {$added_area + $area}]
+            set present_area [expr {$present_area - $area}]
+        } elseif {[dict exists $placed_sizes [$inst getName]]} {
+            lassign [dict get $placed_sizes [$inst getName]] placed_master placed_area
+            set cell_area [expr {$cell_area + $placed_area}]
+            if {$placed_master ne [$master getName]} {
+                incr resized
+            }
+        } else {
+            lappend missing [$inst getName]
+        }
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%% +/- %.1f" \
-        $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] \
-        $target_utilization $utilization_tolerance]
+if {$stage eq "routed" && $placed_sizes eq ""} {
+    # the missing placed database has failed the check above
+} elseif {$stage eq "routed" && [llength $missing]} {
+    verdict 0 utilization [format "%d cells of the routed database are not on the placed database, first %s" \
+        [llength $missing] [lindex $missing 0]]
+} else {
+    verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+        [format "%.2f%% (cells %.0f um2%s, macros %.0f um2, core %.0f um2), target %.1f%% +/- %.1f" \
+            $utilization [expr {$cell_area / 1e6}] \
+            [expr {$stage eq "routed" ? " at their placed size" : ""}] \
+            [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] \
+            $target_utilization $utilization_tolerance]
+}
+if {$stage eq "routed"} {
+    puts [format "     %.2f%% with the same cells at their present size (%d resized since placement)" \
+        [expr {100.0 * ($present_area + $macro_area) / $core_area}] $resized]
+}
 puts [format "     %.2f%% with %.0f um2 of cells from the tree, repair and routing" \
-    [expr {100.0 * ($cell_area + $added_area + $macro_area) / $core_area}] [expr {$added_area / 1e6}]]
+    [expr {100.0 * ($present_area + $added_area + $macro_area) / $core_area}] [expr {$added_area / 1e6}]]
 puts [format "     %.2f%% with %.0f um2 of fill and decap and %.0f um2 of taps and end caps as well" \
-    [expr {100.0 * ($cell_area + $added_area + $fill_area + $tap_area + $macro_area) / $core_area}] \
+    [expr {100.0 * ($present_area + $added_area + $fill_area + $tap_area + $macro_area) / $core_area}] \
     [expr {$fill_area / 1e6}] [expr {$tap_area / 1e6}]]
 
 # ASPECT

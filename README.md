@@ -33,7 +33,7 @@ Every figure is from release run `runJ` (1f068f2) unless the source names anothe
 | throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, runJ |
 | size | about 31,500 instances (specification's estimate) | 60,539 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py (make signoff), runJ |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | signoff goals, runJ |
-| starting utilization | 53% | 53.69% on the placed database (passes 53 +/- 1); the routed ECO database reads 54.02%, since repair's upsizing of synthesized cells counts there, and fails the own floorplan check by 0.02 point | scripts/check_floorplan.tcl, runJ |
+| starting utilization | 53% | 53.69% on the placed database (passes 53 +/- 1). On the routed ECO database, runJ's own check (which counted the own tree's clock cells and repair's upsizing) read 54.02% and failed by 0.02 point; the check as changed after release 1.0 counts each cell at its placed size, as the specification defines the figure, and reads 53.69% on runJ's ECO database (53.83% at present sizes) | scripts/check_floorplan.tcl, runJ |
 | aspect, pin sides, halos, chains | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 ports, none off its side; 8 chains of 964 to 965 flops | scripts/check_floorplan.tcl (make signoff), runJ |
 | scan, reset, feed points | eight chains flush; four-state reset | 4,825 shifts through all 8 chains pass; 9 control outputs known from cycle 4 of reset; feed points equal the committed list | own checks (make signoff), runJ |
 
@@ -70,7 +70,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Slew: 79 pins over 1.2 ns at slow in runJ, 10 at typical, and 8 SRAM data inputs over the macro's own limit at fast. repair_design on routed nets plans on Steiner trees, cannot size one-drive gates, and sizes its own new buffers for no wire; main's two rounds took this to 16 pins at slow (worst 1.28 ns), none at typical or fast, with one SRAM output at 69.89 fF against its 64 fF (trial E15).
 - The ECO revision: in runJ, setup -0.701 ns in func (28 endpoints, the base's own class; the own setup target fails too) and 316 pins over 0.8 ns at slow, 42 at typical, 8 SRAM inputs at fast, and 2 outputs over 300 fF; hold (with 60 ps), frozen, equiv and the own targets for instances and hold buffers pass. A revision in two rounds reached -0.275 ns and 79 pins at slow (trial E12).
 - LVS inside the release run: magic crashed in both revisions' sign-offs of runJ, which ran with HOME unset; run again with HOME set, lvs passes in both (12 of 12). No whole run has yet passed lvs with the extra decks left out.
-- Utilization on the routed database: 54.02% against the specification's 53% starting utilization with the own check's tolerance of one point; the placed database reads 53.69% and the routed one before the ECO stage 53.98%. The check counts every synthesized cell at its final size, so the ECO stage's upsizing (479 cells in runJ) adds to it; main's second round will add more. Not a sign-off check, so not in signoff/pending.
+- Utilization on the routed database: runJ's own check read 54.02% against the specification's 53% starting utilization with the own check's tolerance of one point, and failed. It counted every synthesized cell at its final size and the own tree's clock cells (clock_*, added after placement) as starting cells. The specification counts the figure at placement, before the tree and repair, so the check now counts each cell of the routed database at its size on the placed database and sets the tree's cells apart; a routed cell that the placed database lacks fails it. Run on runJ's databases it reads 53.69% (53.83% at present sizes). It has not yet run inside a whole `make signoff`.
 - The extra rule decks: the fifth has never finished here, so the kit's extra rules have not all been run on any layout; release runs leave them out by the command's own rule.
 
 ## Weaknesses
