@@ -55,7 +55,8 @@ input reaches an output in the same cycle. s_coef_tready comes from a
 register behind a skid buffer. m_cmp_tready reaches only a skid buffer of two
 words (the output register and one skid register) and a register of its own,
 and the rest of the merger works from those registers. The stream still moves
-one word per cycle while m_cmp_tready stays high.
+one word per cycle while m_cmp_tready stays high, except around abort words
+(see Compressed stream).
 
 The chip must deliver the rising edges of core_clk and cfg_clk to their
 ports within 0.2 ns of each other, either way.
@@ -207,3 +208,12 @@ Packets, their header, status and region words, and the abort word are
 defined in the implementation plan (Packets). Packets of one segment leave
 in order. Packets of different segments interleave in an order that depends
 on timing, so a receiver sorts them by the SEGMENT field.
+
+After a core reset that cut a packet, the abort words leave one at a time.
+The merger counts a taken word a cycle after its handshake, from its own
+register of m_cmp_tready, and offers the next abort word only then, so
+m_cmp_tvalid is low for at most one cycle between abort words. The abort
+state ends in a register that is set from the count of the abort word with
+tlast, so a word that is already waiting follows that word with at most two
+cycles of m_cmp_tvalid low. Neither gap depends on m_cmp_tready, because the
+output register is empty once an abort word has been taken.

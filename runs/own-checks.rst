@@ -47,6 +47,10 @@ database (scripts/check_floorplan.tcl)     exist; ``EXPECT_UTILIZATION=55``, bot
                                           ECO database                                       55.0%; FLOORPLAN CHECK FAIL (1), exit 1 each
 written SDC (scripts/                     the floorplan SDC that the flow of 585ef88 wrote   FAIL 2_floorplan.sdc: 2 of 4 exceptions lost
 check_written_sdc.py)                     (run clean-585ef88)                                their objects; exit 1
+abort word timing (tb/cowbird_enc_tb.sv,  the mutant runs/trials/skid-abort-delay.patch;     BENCH FAIL in test=abort, m_cmp_tvalid low for
+runs test=abort and test=core_reset)      a copy of the bench with ``ABORT_SPACING`` 0       3 cycles after the last abort word, 2 allowed;
+                                                                                             low for 1 cycle between abort words, 0 allowed,
+                                                                                             in both runs
 ========================================  =================================================  ===============================================
 
 The floorplan and constraint checks were run on the build of commit
@@ -64,6 +68,10 @@ the ECO database and placed database of release run runJ, with the script
 of the commit that added it: 53.69% at placed sizes (the placed database's
 own figure), 53.83% at present sizes with the own tree's clock cells set
 apart, where the check before counted those cells too and read 54.02%.
+
+The abort word timing was run on the RTL of a922506 with the mutant
+applied to a copy, and on the unchanged RTL, where it passes
+(runs/skid-abort.rst).
 
 The written-SDC check was run on the floorplan SDC of run clean-585ef88
 (fails) and on the six SDC files, synthesis to clock tree, of runs grt-repair1

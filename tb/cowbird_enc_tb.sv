@@ -345,6 +345,12 @@ module cowbird_enc_tb;
   localparam int SINK_LIMIT = 3;
   localparam int NO_LIMIT = 1 << 30;
 
+  // The merger counts a taken word one cycle after its handshake, from its own register of
+  // m_cmp_tready, and ends the abort state in a register set from the count of the last abort
+  // word. The output register is empty after a taken abort word, so these gaps hold whatever m_cmp_tready does.
+  localparam int ABORT_SPACING = 1;  // idle cycles allowed between abort words
+  localparam int ABORT_FOLLOW = 2;  // idle cycles allowed before a waiting word after the last abort word
+
   int sink_mode = SINK_ALWAYS;
   int sink_low_percent = 0;
   int sink_low_cycles = 0;
@@ -362,6 +368,10 @@ module cowbird_enc_tb;
   int packet_words = 0;
   int abort_words = 0;  // abort words still to come after a cut packet
   int abort_received = 0;
+  bit abort_follow = 1'b0;  // a word waits in the block behind the abort words
+  int abort_idle = 0;  // cycles with m_cmp_tvalid low since the last abort word was taken
+  int abort_idle_limit = -1;  // -1 while untimed
+  int abort_follow_idle = -1;  // idle cycles ahead of the word behind the abort words
   int packet_length = 0;  // words of the open packet, header included
   int packet_promise = 0;  // packet length that its header gives
   bit pass_record = 1'b0;
@@ -394,6 +404,8 @@ module cowbird_enc_tb;
       abort_words--;
       abort_received++;
       packet_length++;
+      abort_idle = 0;
+      abort_idle_limit = abort_words > 0 ? ABORT_SPACING : abort_follow ? ABORT_FOLLOW : -1;
       if (word[32] && packet_length != packet_promise + 1)
         fail($sformatf("the cut packet is %0d words long and its header promises %0d", packet_length, packet_promise));
       return;
@@ -452,6 +464,7 @@ module cowbird_enc_tb;
     core_rst_n = 1'b0;
     core_cycles(RESET_ENTRY);
     abort_words = packet_open ? packet_words_left() + 1 : 0;
+    abort_idle_limit = -1;
     packet_open = 1'b0;
     run_open = 1'b0;
     run_count = 0;
@@ -490,6 +503,16 @@ module cowbird_enc_tb;
     endcase
 
     if (bench_live && !core_in_reset()) begin
+      // Idle cycles after an abort word
+      if (abort_idle_limit >= 0) begin
+        if (m_cmp_tvalid) begin
+          if (abort_words == 0) abort_follow_idle = abort_idle;
+          abort_idle_limit = -1;
+        end else if (++abort_idle > abort_idle_limit) begin
+          if (abort_words > 0) fail($sformatf("m_cmp_tvalid stayed low for %0d cycles between abort words, %0d allowed", abort_idle, ABORT_SPACING));
+          fail($sformatf("m_cmp_tvalid stayed low for %0d cycles after the last abort word with a word waiting, %0d allowed", abort_idle, ABORT_FOLLOW));
+        end
+      end
       if (m_cmp_tvalid && m_cmp_tready) accept_word({m_cmp_tlast, m_cmp_tdata});
       sink_waiting = m_cmp_tvalid && !m_cmp_tready;
       sink_waiting_word = {m_cmp_tlast, m_cmp_tdata};
@@ -1087,10 +1110,15 @@ module cowbird_enc_tb;
       while (segments_taken < 1) core_cycles(1);
       core_cycles(1024 * (int'(params[5]) + 1) + 500);
       if (abort_received != 0 || words_accepted != 0) fail("a word was taken while the sink was held");
+      abort_follow = 1'b1;
+      abort_follow_idle = -1;
       sink_random = 32'h2545_F491;
       sink_low_percent = 50;
       sink_mode = SINK_RANDOM;
       wait_finished(1);
+      abort_follow = 1'b0;
+      if (abort_follow_idle < 0) fail("the word behind the abort words was not timed");
+      $display("abort: the header behind the abort words came after %0d idle cycles", abort_follow_idle);
       check_done(1, 0);
     end else begin
       sink_word_limit = NO_LIMIT;
