@@ -42,9 +42,9 @@ resync, abort                             word, a start expected to pass, TAKEN 
                                                                                              descriptor 0)
 regions (scripts/check_floorplan.tcl)     a copy of the placed database with one ingest      one cell lies outside u_ingest, FAIL regions,
                                           cell moved into lane 1's strip                     exit 1
-utilization at placed sizes on a routed    ``FLOW_PLACED_ODB`` naming a file that does not    FAIL utilization placed database ... does not
-database (scripts/check_floorplan.tcl)     exist; ``EXPECT_UTILIZATION=55``, both on runJ's   exist; FAIL utilization 53.69% ... target
-                                          ECO database                                       55.0%; FLOORPLAN CHECK FAIL (1), exit 1 each
+utilization at placed sizes on a          ``FLOW_PLACED_ODB`` naming a file that does not    FAIL utilization placed database ... does not
+routed database (scripts/                 exist; ``EXPECT_UTILIZATION=55``, both on runJ's   exist; FAIL utilization 53.69% ... target
+check_floorplan.tcl)                      ECO database                                       55.0%; FLOORPLAN CHECK FAIL (1), exit 1 each
 written SDC (scripts/                     the floorplan SDC that the flow of 585ef88 wrote   FAIL 2_floorplan.sdc: 2 of 4 exceptions lost
 check_written_sdc.py)                     (run clean-585ef88)                                their objects; exit 1
 abort word timing (tb/cowbird_enc_tb.sv,  the mutant runs/trials/skid-abort-delay.patch;     BENCH FAIL in test=abort, m_cmp_tvalid low for
