@@ -54,34 +54,41 @@ proc revision_report {label} {
         [sta::max_capacitance_violation_count] capacitance violations."
 }
 revision_report "Base database under the revision's constraints"
+# Setup is judged and repaired with scan_en held at 0, as sign-off's
+# functional mode holds it; hold repair sees the shift paths too.
+set_case_analysis 0 [get_ports scan_en]
 set setup_before [worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 
 # CELL RECORD
-# Master and location of every cell before repair, fill first, since fill is
-# placed again at the end.
+# Master, location and connections of every cell before repair
+# (flow/eco_rules.tcl), fill first, since fill is placed again at the end.
+source [file join [file dirname [info script]] .. flow eco_rules.tcl]
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [eco_cell_state $inst]
 }
 
 # TRANSITION AND HOLD
-# Round 2 also places buffers where repair cannot, as the base's last round
-# does (flow/eco_rules.tcl): at SRAM inputs over three quarters of their slow
+# Each round also places buffers where repair cannot, as the base's rounds
+# do (flow/eco_rules.tcl): at SRAM inputs over six tenths of their slow
 # limit, and at the driver of each net still over the 0.8 ns limit after
-# repair_design.
-source [file join [file dirname [info script]] .. flow eco_rules.tcl]
+# repair_design. The last round leaves the two weakest buffers out of its
+# repair_design, whose new nets have no extraction yet.
 global_route -start_incremental
 set repair_start [clock seconds]
+buffer_sram_inputs $revision_prefix
 if {$revision_round >= 2} {
-    buffer_sram_inputs $revision_prefix
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$revision_round >= 2} {
-    buffer_detoured_drivers $revision_prefix
-    revision_report "After the detour rule"
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
+buffer_detoured_drivers $revision_prefix
+revision_report "After the detour rule"
 set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -113,18 +120,20 @@ for {set round 0} {$round < 4} {incr round} {
 # The revision keeps the base's setup slack, or zero where the base meets it.
 # Should buffering have taken a path below that, sizing alone repairs it.
 set setup_floor [expr {min($setup_before, 0.0)}]
+set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack -max] < $setup_floor} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 }
 # FAILING PATHS
-# In round 2, a gate of the kit's only drive on a path that still fails
+# In each round, a gate of the kit's only drive on a path that still fails
 # gets a buffer beside it that takes its load (flow/eco_rules.tcl), and
 # sizing follows.
-if {$revision_round >= 2 && [buffer_failing_path_drivers $revision_prefix]} {
+if {[buffer_failing_path_drivers $revision_prefix]} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
 }
+unset_case_analysis [get_ports scan_en]
 utl::info FLW 975 "Revision repair took [expr {[clock seconds] - $repair_start}] s."
 revision_report "After repair, before legalization"
 

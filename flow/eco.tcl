@@ -60,13 +60,15 @@ proc eco_report {label} {
 eco_report "Before the ECO"
 
 # CELL RECORD
-# Master and location of every cell before repair, to find what moved. The
-# fill cells go first: fill is placed again at the end.
+# Master, location and connections of every cell before repair, to find
+# what changed (flow/eco_rules.tcl). The fill cells go first: fill is placed
+# again at the end.
+source [file join [file dirname [info script]] eco_rules.tcl]
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set before [$inst getName] [eco_cell_state $inst]
 }
 
 # REPAIR
@@ -116,7 +118,13 @@ foreach port [$block getBTerms] {
 # Every SRAM output whose load on sign-off's extraction exceeds three
 # quarters of that limit gets a buffer beside its pin, on the side the pins
 # face, which then drives the net; repair_design below sees to the rest of it.
+# The last round has no later extraction to see the new buffer's wires, and
+# the legalizer can set that buffer far from the pin, outside the macro's
+# halo: in trial E15 lane 0's reorder B_DOUT[3], buffered in round 2 at
+# 48.6 fF, drove 193 um to its buffer and read 69.89 fF. The last round
+# therefore buffers only outputs over nine tenths of the limit.
 set sram_output_limit 64e-15
+set sram_output_share [expr {$eco_round >= 2 ? 0.9 : 0.75}]
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -127,7 +135,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set sta_net [get_nets [$net getName]]
         set load [expr {[$sta_net wire_capacitance [sta::cmd_scene] max] + [$sta_net pin_capacitance [sta::cmd_scene] max]}]
-        if {$load <= 0.75 * $sram_output_limit} continue
+        if {$load <= $sram_output_share * $sram_output_limit} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             utl::error FLW 957 "SRAM pin [$iterm getName] has no shape."
@@ -146,31 +154,45 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "$sram_buffers SRAM outputs buffered."
 
-# LAST-ROUND RULES
-# The last round also places buffers itself where its repair cannot
-# (flow/eco_rules.tcl). On run runI's ECO database, trial E14 (all three
-# rules) read setup -0.149 ns and 21 slew misses at slow, against -0.278 ns
-# and 34 for trial E10's second round without them (runs/eco-rounds.rst).
-source [file join [file dirname [info script]] eco_rules.tcl]
+# RULES OF EVERY ROUND
+# Each round also places buffers itself where its repair cannot
+# (flow/eco_rules.tcl): at SRAM inputs, at the drivers of detoured nets and
+# at the drivers of failing paths that have no larger size. On run runI's
+# ECO database, trial E14 (the three rules in the last round only) read
+# setup -0.149 ns and 21 slew misses at slow, against -0.278 ns and 34 for
+# trial E10's second round without them (runs/eco-rounds.rst). Applied in
+# round 1 too, their own wires are extracted for round 2.
 
-if {$eco_round >= 2} {
-    buffer_sram_inputs $eco_prefix
-}
+buffer_sram_inputs $eco_prefix
 set repair_start [clock seconds]
+# Buffers that repair_design adds in the last round are sized on nets that
+# have no extraction yet (EST-0027): in trial E15 it put an sg13g2_buf_1 on
+# 180 fF of new route (wire11299, 1.28 ns at slow). The last round leaves the
+# two weakest buffers out of its repair_design.
+if {$eco_round >= 2} {
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$eco_round >= 2} {
-    buffer_detoured_drivers $eco_prefix
-    eco_report "After the detour rule"
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
-    -skip_gate_cloning -verbose
-if {$eco_round >= 2} {
-    if {[buffer_failing_path_drivers $eco_prefix]} {
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
-            -skip_gate_cloning -verbose
-    }
-    eco_report "After the failing-path rule"
+buffer_detoured_drivers $eco_prefix
+eco_report "After the detour rule"
+
+# Setup is repaired with scan_en held at 0, as sign-off's functional mode
+# holds it, so that repair works on the paths that sign-off times; it is
+# freed again for hold repair, which must also see the shift paths. On trial
+# E15's result, timed on sign-off's extraction with scan_en held, sizing and
+# pin swaps alone took setup from -0.150 to +0.052 ns (16 cells resized, 25
+# pin swaps; a probe, not routed). Pin swaps change only connections, which
+# the cell record sees, so their nets are routed again.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+if {[buffer_failing_path_drivers $eco_prefix]} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 }
+eco_report "After the failing-path rule"
+unset_case_analysis [get_ports scan_en]
 # Chains of rebuffer cells are not removed here: remove_buffers with global
 # routes in place crashed in GlobalRouter::removeNet (run grt-repair4).
 set ::gate_repair_estimate none

@@ -24,8 +24,8 @@ foreach inst $locked {
 utl::info FLW 990 "Placement violations [check_placement -verbose]."
 
 # TOUCHED NETS
-# Every net on a new, resized or moved cell loses its wire, so that the
-# router connects it again to the pins as they are now.
+# Every net on a new, resized, moved or pin-swapped cell loses its wire, so
+# that the router connects it again to the pins as they are now.
 proc eco_destroy_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -38,7 +38,7 @@ set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set now [eco_cell_state $inst]
     if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} continue
     incr changed
     foreach iterm [$inst getITerms] {

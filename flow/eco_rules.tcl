@@ -1,9 +1,23 @@
-# LAST-ROUND RULES OF THE POST-ROUTE STAGES
-# Sourced by flow/eco.tcl and eco/revision.tcl, whose last round places
-# buffers itself where its repair cannot (runs/eco-rounds.rst): at SRAM
+# RULES OF THE POST-ROUTE STAGES
+# Sourced by flow/eco.tcl and eco/revision.tcl, whose rounds place buffers
+# themselves where their repair cannot (runs/eco-rounds.rst): at SRAM
 # inputs, at the drivers of detoured nets, and at the drivers of failing
 # paths that have no larger size. Each procedure takes the round's prefix
 # for the names of its cells and nets.
+
+# CELL STATE
+# Master, location, orientation and the net on each pin of a cell. The
+# post-route stages record it for every cell before repair, and every net on
+# a cell whose state has changed is routed again (flow/eco_route.tcl): a pin
+# swap changes only the connections.
+proc eco_cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+}
 
 # SRAM INPUTS
 # The three banks' write data come from the ingest unit in the west channel
@@ -11,9 +25,11 @@
 # stand far from a bank's pins: in run runI lane 0's bank A_DIN[34] read
 # 0.762 ns at slow against the macro's 0.5952 ns (0.4695 ns at fast against
 # 0.38 ns). Every SRAM input whose slew at the slow corner on sign-off's
-# extraction exceeds three quarters of its slow limit gets a buffer beside
-# its pin, on the side the pins face, which then drives that pin alone;
-# repair_design sees to the net ahead of it.
+# extraction exceeds six tenths of its slow limit gets a buffer beside its
+# pin, on the side the pins face, which then drives that pin alone;
+# repair_design sees to the net ahead of it. At three quarters, lane 1's
+# bank A_DIN[36] (under 0.45 ns at the start of trial E15's last round) read
+# 0.609 ns after it, on a net that still spans 725 um to lane 0's bank.
 proc buffer_sram_inputs {prefix} {
     set block [ord::get_db_block]
     set sram_input_limit 0.5952
@@ -36,7 +52,7 @@ proc buffer_sram_inputs {prefix} {
                 utl::error FLW 983 "SRAM pin [$iterm getName] is not in the timing graph."
             }
             set slew [get_property $pin slew_max]
-            if {$slew <= 0.75 * $sram_input_limit} continue
+            if {$slew <= 0.6 * $sram_input_limit} continue
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
                 utl::error FLW 984 "SRAM pin [$iterm getName] has no shape."
@@ -138,7 +154,7 @@ proc buffer_detoured_drivers {prefix} {
 # RSZ-0075, since no tree can be built from the global routes (RSZ-0074 on a
 # probe with routes built afresh). A gate of the kit's only drive on a failing
 # path therefore keeps its load: in trial E10, lane 1's coder 15 sg13g2_nand3b_1
-# drove 50 fF in 0.66 ns and an sg13g2_a22oi_1 47 fF in 0.47 ns. In the last
+# drove 50 fF in 0.66 ns and an sg13g2_a22oi_1 47 fF in 0.47 ns. In each
 # round each gate on a failing path (not a buffer, not on a clock net) with
 # no larger size of its function and over 25 fF of load (50 fF from a drive
 # of 2) on sign-off's extraction gets a buffer beside it that takes its whole
