@@ -81,7 +81,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - The gate-term proof for the RTL before 7da7dd1 (cc4c60b) holds only under four assumptions on the lane's environment, not proved on the block. Its mutant is not drawn on 7da7dd1, and the proof was removed with it.
 - The cycle difference once seen in `test=fullbuffer` with the first interleaver attempt did not come back in four seeds; we take it to have come from a scratch monitor, which is not proved.
 - The core reset's last synchronizer stage drives every synchronous clear across the die; copying it per region failed the crossings check (one first stage may feed only one flop), so those paths stay long.
-- One hand-made mutation of the skid buffer survives: it delays the first word after the abort words by a cycle, which the bench does not time.
+- A hand-made mutation of the skid buffer (runs/trials/skid-abort-delay.patch), which delays the first word after the abort words by a cycle, survived the bench of release 1.0. Since 825ca35 the bench times the stream around abort words and fails on it (runs/skid-abort.rst, RTL bench only); the sign-off command's coverage, mutants and gatesim checks were not run again on that bench until the run named in the table.
 - Cycle counts of single split pairs were checked by a scratch simulation of the interleaver, not by a kept test.
 - The bench does not see which lane takes a segment, and cannot time a DONE clear against DONE being set in the same cycle.
 - The scan shift simulation is zero-delay and tests shifting only.
