@@ -198,6 +198,51 @@ The three failing endpoints start at lane 1 coder 13's fill_q[2] and end at
 words_reserved. E15 had no DRC, LVS, equivalence or whole sign-off, and the
 revision was not built from it.
 
+Trial E16: every rule in every round, setup with scan_en held
+-------------------------------------------------------------
+
+Branch eco-e16 (52e44b1, merged into main as 5ff3111), on the same routed
+database as E15 (runJ's), with ``make <results>/eco/6_final.gds THREADS=4
+NUM_CORES=4``. Against E15's flow it changes:
+
+- the three rules (SRAM inputs, detoured drivers, one-drive gates on
+  failing paths) run in both rounds, so round 2 extracts round 1's buffers;
+- SRAM inputs are buffered over 0.6 of their slow limit (E15: 0.75), since
+  at 0.75 lane 1's bank A_DIN[36] went from under 0.45 ns to 0.609 ns in
+  the last round; SRAM outputs over 0.75 of 64 fF in round 1 and over 0.9
+  in the last round, since the last round's buffer on lane 0's reorder
+  B_DOUT[3] stood 193 um from its pin and read 69.89 fF;
+- setup repair runs with ``set_case_analysis 0`` on scan_en, as sign-off's
+  func mode holds it, and the case is unset again for hold repair;
+- the base stage allows pin swaps, and the cell record holds each pin's net
+  (``eco_cell_state`` in flow/eco_rules.tcl), so a swapped cell's nets are
+  routed again; the revision keeps ``-skip_pin_swap``;
+- the last round's repair_design leaves out sg13g2_buf_1 and sg13g2_buf_2,
+  since in E15 it put an sg13g2_buf_1 on 180 fF of new route (wire11299,
+  1.28 ns at slow).
+
+The pin-swap and scan_en changes come from a probe on E15's result timed
+on sign-off's extraction with scan_en held: repair_timing with sizing and
+pin swaps alone took setup from -0.150 to +0.052 ns (16 cells resized, 25
+pin swaps), not routed.
+
+Figures, from the stage logs of the trial (the machine that held them was
+shut down before they were copied here):
+
+- Round 1 changed 1,347 cells and routed 4,812 nets again, in about 35
+  minutes. A probe with sign-off's reading (slow libraries, sign-off's
+  extraction of round 1's result) read setup -0.427 ns in func and 64 slew
+  misses at slow.
+- Round 2 changed 203 cells (69 resized, 73 pin swaps, no failing-path
+  buffer). Its own view after repair read setup +0.007 ns with scan_en
+  held and 2 slew misses; its antenna loop found 30 nets, then 5, then
+  none, and GDS was written.
+- Its sign-off (``--only parasitics,timing,antenna,electrical,slack``) was
+  running when the machine was shut down, and gave no verdict.
+
+E16's flow is main's since 5ff3111; the first whole run of it is the run
+named for it in runs/runs.rst.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 

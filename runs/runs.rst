@@ -188,6 +188,14 @@ E15                    8a6b149     3      GDS (2 rounds)   -0.15     -0.3      +
                                                                                                                    rounds, on runJ's routed database: 16
                                                                                                                    slew misses at slow, antenna passing
                                                                                                                    (eco-rounds.rst)
+runK                   3bbfd7b     3      base sign-off    -0.15     n/a       n/a     0         60,532 synth      make signoff from a clean clone, E15's
+                                                                                                                   flow: base SIGNOFF OPEN (slack,
+                                                                                                                   electrical), lvs passing; cut off in the
+                                                                                                                   revision by the machine's shut-down
+E16                    52e44b1     3      GDS (2 rounds)   +0.007    n/a       n/a     0         n/a               every rule in every round, setup with
+                                                                                                                   scan_en held: the stage's own view, 2
+                                                                                                                   slew misses; sign-off cut off
+                                                                                                                   (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -195,7 +203,12 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage, as does runJ; E10, E12,
+sign-off's figures after the post-route ECO stage, as do runJ and runK (runK's
+from the command's verdict lines, read while it ran: the machine was shut
+down before its reports were copied; its base sign-off read 26 passed,
+open slack and electrical, 15 of 19 electrical items passed); E16's WNS is
+the ECO stage's own figure with scan_en held, on the stage's own
+extraction; E10, E12,
 E13, E14 and E15 give sign-off's figures (parasitics and timing only) on their
 results, E12's in the revision's own constraints (hold with 60 ps). Hold is the worst hold slack at the fast corner, before any hold repair up to
 run detail-place-full and after the repair that follows the clock tree from
