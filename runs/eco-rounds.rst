@@ -20,7 +20,7 @@ Trial E10: a second round of the base stage
 -------------------------------------------
 
 flow/eco.tcl of 1f068f2, its cell and net names given a round prefix
-(eco2_), run on runI's ECO database (flow variant eco) and timed on runI's
+(``eco2_``), run on runI's ECO database (flow variant eco) and timed on runI's
 own sign-off extraction of it; four threads on a machine shared with run
 runJ. From its log:
 
