@@ -243,6 +243,52 @@ shut down before they were copied here):
 E16's flow is main's since 5ff3111; the first whole run of it is the run
 named for it in runs/runs.rst.
 
+Run runL: E16's flow in a whole run
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of
+77aacbf (E16's flow on main). Its rounds repeated E16's to the cell (round 1
+changed 1,347 cells and routed 4,812 nets again, round 2 changed 203).
+Sign-off of the base revision, slow unless set:
+
+=================================  ==================  ==================
+figure                             E15 (on runJ)       runL
+=================================  ==================  ==================
+setup WNS, func                    -0.150 ns           -0.350 ns
+failing setup endpoints, func      3                   34 (TNS -4.00 ns)
+hold WNS (fast)                    +0.036 ns           +0.052 ns
+slew misses at slow, typ, fast     16, 0, 0            0, 0, 0
+capacitance misses                 1                   0
+=================================  ==================  ==================
+
+Round 2's own view read +0.007 ns with scan_en held and found no failing
+path for the one-drive-gate rule; sign-off's worst path after routing runs
+through lane 1 coder 10's sg13g2_nor3_2 ``_759_`` on 79.7 fF (0.70 ns,
+0.80 ns slew) to a repair buffer (runs/runL-timing.txt). The revision, built
+in the run and signed off after it (README, Status): setup -0.025 ns on 4
+endpoints, 18 pins over 0.8 ns at slow, none at typical and fast, hold
++0.033 ns.
+
+Trial E17: a third base round
+-----------------------------
+
+flow/eco.tcl of 77aacbf with ``ECO_ROUND=3`` on runL's base ECO database,
+timed on runL's sign-off extraction of it, six threads, then the flow's
+report and GDS, and ``--only parasitics,timing,antenna,electrical,slack``.
+The round started from no slew or capacitance miss in its view, changed 98
+cells and routed 235 nets again; its view after setup repair read +0.026 ns
+with scan_en held. Sign-off: setup -0.250 ns (23 endpoints, TNS -1.42 ns,
+the same worst path), and 20 slew misses at slow in each mode (worst
+1.785 ns at ``gen_lane[2].u_lane/fanout7454/A``, on a net with the antenna
+diode ANTENNA_377), against none after round 2. A third round gains 0.1 ns
+of setup and loses the closed electrical check, so it was not put in the
+flow.
+
+Trial E18 (branch eco-e18) runs both base rounds from runL's routed
+database with the one-drive-gate rule also run before setup repair, on
+paths within 0.3 ns of failing (round 1 buffered 80 drivers that way and
+changed 1,533 cells). It had no sign-off result when this was written.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 

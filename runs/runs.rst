@@ -196,6 +196,13 @@ E16                    52e44b1     3      GDS (2 rounds)   +0.007    n/a       n
                                                                                                                    scan_en held: the stage's own view, 2
                                                                                                                    slew misses; sign-off cut off
                                                                                                                    (eco-rounds.rst)
+runL                   77aacbf     3      whole sign-off   -0.35     -4.0      +0.05   0         60,539 synth      make signoff from a clean clone (E16's
+                                                                                                                   flow): base electrical passes, lvs
+                                                                                                                   passes; revision -0.025 ns, 18 slew
+                                                                                                                   misses (eco-rounds.rst)
+E17                    77aacbf     3      GDS (3rd round)  -0.25     -1.4      n/a     0         n/a               a third base round on runL's result: 98
+                                                                                                                   cells; 20 slew misses at slow
+                                                                                                                   (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -203,7 +210,7 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage, as do runJ and runK (runK's
+sign-off's figures after the post-route ECO stage, as do runJ, runK, runL and E17 (runK's
 from the command's verdict lines, read while it ran: the machine was shut
 down before its reports were copied; its base sign-off read 26 passed,
 open slack and electrical, 15 of 19 electrical items passed); E16's WNS is
