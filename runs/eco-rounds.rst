@@ -284,10 +284,34 @@ diode ANTENNA_377), against none after round 2. A third round gains 0.1 ns
 of setup and loses the closed electrical check, so it was not put in the
 flow.
 
-Trial E18 (branch eco-e18) runs both base rounds from runL's routed
+Trial E18 (branch eco-e18) ran both base rounds from runL's routed
 database with the one-drive-gate rule also run before setup repair, on
 paths within 0.3 ns of failing (round 1 buffered 80 drivers that way and
-changed 1,533 cells). It had no sign-off result when this was written.
+changed 1,533 cells). The machine was replaced before it ended; its branch
+and results were lost with it, and it has no result. Its rule is part of
+trial E19.
+
+Run runM: main's flow again, both sign-offs inside the run
+----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of
+b076100 (runL's flow and RTL; signoff/pending mended), on a new machine,
+build/ a link to an empty cache folder and HOME an empty folder, started
+17:50 UTC on 2026-12-22, ended 20:00. Every stage repeated runL's: round 1
+changed 1,347 cells, round 2 203, the revision's round 1 2,633; sign-off's
+figures equal runL's to the last digit, and runs/signoff.csv written by
+its ``--record`` equals runL's byte for byte.
+
+- Base: ``SIGNOFF OPEN``, 27 passed, open slack alone: func setup
+  -0.34977 ns at slow, 34 of 16,352 endpoints, TNS -3.997 ns, lane 1
+  coder 10's fill_q[4] to words_reserved[8].
+- Revision, signed off inside the run this time: ``SIGNOFF OPEN``, 27
+  passed, open slack (-0.024549 ns, 4 endpoints, TNS -0.069 ns,
+  coder_select[52] to queue_ready) and electrical (18 pins over 0.8 ns at
+  slow in each mode, worst eco2_slew212057/A at 1.265 ns).
+- Own checks: every base check passes; of the revision's, the touched
+  list equals the committed one and the instance and hold-buffer targets
+  pass, setup fails (-0.025 ns). ``make signoff`` therefore exits 1.
 
 Trial E12: the revision in two rounds
 -------------------------------------

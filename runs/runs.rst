@@ -203,6 +203,11 @@ runL                   77aacbf     3      whole sign-off   -0.35     -4.0      +
 E17                    77aacbf     3      GDS (3rd round)  -0.25     -1.4      n/a     0         n/a               a third base round on runL's result: 98
                                                                                                                    cells; 20 slew misses at slow
                                                                                                                    (eco-rounds.rst)
+runM                   b076100     3      whole sign-off   -0.35     -4.0      +0.05   0         60,539 synth      make signoff from a clean clone, both
+                                                                                                                   revision sign-offs inside it: base OPEN
+                                                                                                                   on slack alone, revision OPEN (-0.025 ns,
+                                                                                                                   18 slew misses); every figure as runL's
+                                                                                                                   (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -210,7 +215,7 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage, as do runJ, runK, runL and E17 (runK's
+sign-off's figures after the post-route ECO stage, as do runJ, runK, runL, runM and E17 (runK's
 from the command's verdict lines, read while it ran: the machine was shut
 down before its reports were copied; its base sign-off read 26 passed,
 open slack and electrical, 15 of 19 electrical items passed); E16's WNS is
