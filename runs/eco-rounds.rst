@@ -313,6 +313,77 @@ its ``--record`` equals runL's byte for byte.
   list equals the committed one and the instance and hold-buffer targets
   pass, setup fails (-0.025 ns). ``make signoff`` therefore exits 1.
 
+Trial E19: placement estimates under sign-off's SPEF
+-----------------------------------------------------
+
+Cause looked for: in runL and runM, round 2's own view read +0.007 ns
+after setup repair and sign-off -0.350 ns. The rounds read sign-off's SPEF
+and nothing else, so the resizer had no source of estimates (its log
+prints EST-0027, "no estimated parasitics"). A scratch probe on runM's
+routed database and sign-off's extraction of it put a buffer on the output
+net of lane 1 coder 10's ``_759_`` (50.2 fF of wire) at a point 1000,
+700 um away:
+
+=======================================  ==================  ==================
+net after insert_buffer                  SPEF only           estimates first,
+                                                             then SPEF
+=======================================  ==================  ==================
+driver to the new buffer                 0 fF of wire        14.0 fF
+the new buffer to the old loads          54.7 fF             39.9 fF
+worst slack before the edit              -1.990 ns           -1.990 ns
+=======================================  ==================  ==================
+
+So read_spef replaces the estimates on every net it holds (the same
+-1.990 ns either way), and with estimates as the source the nets that an
+edit makes are estimated instead of read as bare pins. Trial E19 (branch
+eco-e19, commits 7a544af, beb6c41) put ``estimate_parasitics -placement``
+ahead of read_spef in flow/eco.tcl and eco/revision.tcl, and also E18's
+rule (buffers at one-drive gates on paths within 0.3 ns, before setup
+repair). Its first attempt stopped at the first port buffer with
+EST-0104 ("inconsistent parasitics state"): remove_fillers ran after the
+estimates and left nets marked for estimation. With fill removed and
+incremental global routing started before the estimates, both rounds ran.
+It used runM's base stages (copied; the same content a clean run gives)
+and ``make signoff THREADS=8``.
+
+- Round 1: no slew or capacitance miss in its view after repair_design
+  and the detour rule (runM's round 1: 54 slew and 5 capacitance), 78
+  drivers buffered by the 0.3 ns rule, setup +0.016 ns after repair with
+  scan_en held (runM: -0.597 ns); 1,389 cells changed.
+- Round 2: 44 drivers buffered by the rule, setup 0.000 ns after repair;
+  350 cells changed.
+
+Sign-off, slow unless set (the revision's sign-off was stopped after its
+timing and electrical checks, to free the machine for E19b):
+
+=================================  ==================  ==================
+figure                             runM                E19
+=================================  ==================  ==================
+base setup WNS, func               -0.350 ns           -0.453 ns
+base failing endpoints             34 (TNS -4.00 ns)   35 (TNS -4.56 ns)
+base hold WNS (fast)               +0.052 ns           +0.025 ns
+base electrical                    pass                pass
+revision setup WNS, func           -0.025 ns           -0.190 ns (5)
+revision slew misses (0.8 ns)      18                  0
+revision capacitance misses        0                   1 (lane 1 reorder
+                                                       B_DOUT[21], 64.45 fF)
+=================================  ==================  ==================
+
+The estimates closed the revision's transition misses, and setup got
+worse. Sign-off's worst base path (coder 14's fill_q[2] to
+words_reserved[2]) runs through a chain of eleven rebuffer cells, each
+driving only the next (rebuffer11413 down to rebuffer10518, 1.5 ns), and
+through three of the 0.3 ns rule's buffers (about 0.7 ns, one of them on a
+gate with 24 fF of load). With the estimates as its source, repair_timing's
+rebuffering works, where it had failed before (RSZ-0075), and it strung
+90 new rebuffer cells in the two rounds, none in runM's. The revision
+inherits the chain: its worst path has it too.
+
+Trial E19b (commit ba0bd5b on the same branch) keeps the estimates, repairs
+setup by sizing and pin swaps only (``-sequence sizeup,swap``) and drops
+the 0.3 ns rule; a whole ``make signoff SIGNOFF_FLAGS=--record`` on runM's
+base stages.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
