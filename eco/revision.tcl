@@ -36,6 +36,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # PARASITICS
+# Placement estimates first, then sign-off's SPEF on every net it holds, so
+# that nets the revision makes or changes are estimated and not read as
+# bare pins (flow/eco.tcl, PARASITICS).
+estimate_parasitics -placement
 foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
     set files [glob -nocomplain -directory $::env(REVISION_PARASITICS) $pattern]
     if {[llength $files] != 1} {

@@ -40,7 +40,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # PARASITICS
 # The flow's corners are slow and fast; sign-off names its SPEF files after
-# the Liberty corners.
+# the Liberty corners. Placement estimates come first, and sign-off's SPEF
+# then replaces them on every net it holds: with the estimates as the
+# parasitics' source, the resizer estimates each net that it makes or
+# changes, where it would otherwise see a new net without wire. In run runL
+# the second round's own view read +0.007 ns and sign-off -0.350 ns, the
+# worst path through a gate whose load, a net made in that round, the round
+# had never seen (runs/eco-rounds.rst).
+estimate_parasitics -placement
 foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
     set files [glob -nocomplain -directory $::env(ECO_PARASITICS) $pattern]
     if {[llength $files] != 1} {
@@ -187,6 +194,11 @@ eco_report "After the detour rule"
 # pin swaps; a probe, not routed). Pin swaps change only connections, which
 # the cell record sees, so their nets are routed again.
 set_case_analysis 0 [get_ports scan_en]
+# Gates of the kit's only drive on paths within 0.3 ns of failing get their
+# buffer before setup repair, so that sizing works on the paths as they will
+# be routed (a path that passes by less than that margin in a round's view
+# failed after routing in runL).
+buffer_failing_path_drivers $eco_prefix 0.3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 if {[buffer_failing_path_drivers $eco_prefix]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose

@@ -173,11 +173,16 @@ proc larger_size_exists {cell} {
     }
     return 0
 }
-proc buffer_failing_path_drivers {prefix} {
+proc buffer_failing_path_drivers {prefix {slack_max 0}} {
+    # The count is kept across calls, so that a round that calls the rule
+    # twice gives each buffer a name of its own.
+    if {![info exists ::eco_split_count]} {
+        set ::eco_split_count 0
+    }
     set split_buffers 0
     set split_nets [dict create]
     set scene [sta::cmd_scene]
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 200 -endpoint_path_count 1] {
         foreach pin [[$end path] pins] {
             if {![sta::Pin_is_driver $pin]} continue
             set inst [sta::Pin_instance $pin]
@@ -197,13 +202,14 @@ proc buffer_failing_path_drivers {prefix} {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             dict set split_nets [get_full_name $net] 1
             incr split_buffers
+            incr ::eco_split_count
             insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${prefix}_split$split_buffers -net_name ${prefix}_split_net$split_buffers
+                -buffer_name ${prefix}_split$::eco_split_count -net_name ${prefix}_split_net$::eco_split_count
             utl::info FLW 967 [format "Failing path: %s (%s, %.1f fF) gets a buffer beside it." \
                 [get_full_name $inst] [get_name $cell] [expr {$load * 1e15}]]
         }
     }
-    utl::info FLW 968 "Failing paths: $split_buffers drivers buffered."
+    utl::info FLW 968 "Paths within $slack_max ns of failing: $split_buffers drivers buffered."
     return $split_buffers
 }
