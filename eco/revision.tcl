@@ -39,6 +39,11 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # Placement estimates first, then sign-off's SPEF on every net it holds, so
 # that nets the revision makes or changes are estimated and not read as
 # bare pins (flow/eco.tcl, PARASITICS).
+# Fill cells go and incremental global routing starts before the
+# estimates: a cell removed after them leaves nets marked for estimation,
+# and the resizer then stops with EST-0104 (trial E19's first attempt).
+remove_fillers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
     set files [glob -nocomplain -directory $::env(REVISION_PARASITICS) $pattern]
@@ -68,7 +73,6 @@ unset_case_analysis [get_ports scan_en]
 # Master, location and connections of every cell before repair
 # (flow/eco_rules.tcl), fill first, since fill is placed again at the end.
 source [file join [file dirname [info script]] .. flow eco_rules.tcl]
-remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -81,7 +85,6 @@ foreach inst [$block getInsts] {
 # limit, and at the driver of each net still over the 0.8 ns limit after
 # repair_design. The last round leaves the two weakest buffers out of its
 # repair_design, whose new nets have no extraction yet.
-global_route -start_incremental
 set repair_start [clock seconds]
 buffer_sram_inputs $revision_prefix
 if {$revision_round >= 2} {

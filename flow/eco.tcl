@@ -47,6 +47,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # the second round's own view read +0.007 ns and sign-off -0.350 ns, the
 # worst path through a gate whose load, a net made in that round, the round
 # had never seen (runs/eco-rounds.rst).
+# Fill cells go and incremental global routing starts before the
+# estimates: a cell removed after them leaves nets marked for estimation,
+# and the resizer then stops with EST-0104 (trial E19's first attempt).
+remove_fillers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
     set files [glob -nocomplain -directory $::env(ECO_PARASITICS) $pattern]
@@ -71,15 +76,11 @@ eco_report "Before the ECO"
 # what changed (flow/eco_rules.tcl). The fill cells go first: fill is placed
 # again at the end.
 source [file join [file dirname [info script]] eco_rules.tcl]
-remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [eco_cell_state $inst]
 }
-
-# REPAIR
-global_route -start_incremental
 
 # PORT BUFFERS
 # Scan stitching after placement wires some scan ports straight to a flop or
