@@ -195,14 +195,13 @@ eco_report "After the detour rule"
 # pin swaps; a probe, not routed). Pin swaps change only connections, which
 # the cell record sees, so their nets are routed again.
 set_case_analysis 0 [get_ports scan_en]
-# Gates of the kit's only drive on paths within 0.3 ns of failing get their
-# buffer before setup repair, so that sizing works on the paths as they will
-# be routed (a path that passes by less than that margin in a round's view
-# failed after routing in runL).
-buffer_failing_path_drivers $eco_prefix 0.3
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# Setup repair sizes and swaps pins only. With the placement estimates in
+# place, its rebuffering works, and in trial E19 it strung chains of up to
+# eleven sg13g2_buf_1 cells (90 new rebuffer cells), 1.5 ns on the worst
+# path that sign-off read; buffers come only from the rules.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
 if {[buffer_failing_path_drivers $eco_prefix]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
 }
 eco_report "After the failing-path rule"
 unset_case_analysis [get_ports scan_en]
