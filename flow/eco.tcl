@@ -40,7 +40,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # PARASITICS
 # The flow's corners are slow and fast; sign-off names its SPEF files after
-# the Liberty corners.
+# the Liberty corners. Placement estimates come first, and sign-off's SPEF
+# then replaces them on every net it holds: with the estimates as the
+# parasitics' source, the resizer estimates each net that it makes or
+# changes, where it would otherwise see a new net without wire. In run runL
+# the second round's own view read +0.007 ns and sign-off -0.350 ns, the
+# worst path through a gate whose load, a net made in that round, the round
+# had never seen (runs/eco-rounds.rst).
+# Fill cells go and incremental global routing starts before the
+# estimates: a cell removed after them leaves nets marked for estimation,
+# and the resizer then stops with EST-0104 (trial E19's first attempt).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
     set files [glob -nocomplain -directory $::env(ECO_PARASITICS) $pattern]
     if {[llength $files] != 1} {
@@ -64,15 +76,11 @@ eco_report "Before the ECO"
 # what changed (flow/eco_rules.tcl). The fill cells go first: fill is placed
 # again at the end.
 source [file join [file dirname [info script]] eco_rules.tcl]
-remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [eco_cell_state $inst]
 }
-
-# REPAIR
-global_route -start_incremental
 
 # PORT BUFFERS
 # Scan stitching after placement wires some scan ports straight to a flop or
@@ -187,9 +195,13 @@ eco_report "After the detour rule"
 # pin swaps; a probe, not routed). Pin swaps change only connections, which
 # the cell record sees, so their nets are routed again.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# Setup repair sizes and swaps pins only. With the placement estimates in
+# place, its rebuffering works, and in trial E19 it strung chains of up to
+# eleven sg13g2_buf_1 cells (90 new rebuffer cells), 1.5 ns on the worst
+# path that sign-off read; buffers come only from the rules.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
 if {[buffer_failing_path_drivers $eco_prefix]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
 }
 eco_report "After the failing-path rule"
 unset_case_analysis [get_ports scan_en]
