@@ -158,10 +158,13 @@ proc buffer_detoured_drivers {prefix} {
 # round each gate on a failing path (not a buffer, not on a clock net) with
 # no larger size of its function and over 25 fF of load (50 fF from a drive
 # of 2) on sign-off's extraction gets a buffer beside it that takes its whole
-# load; the caller then runs repair_timing again, which sizes. The timer
-# reads the driver's old extracted load until the net is routed again, so
-# the figures of the round's own report after this rule are not the routed
-# result's.
+# load; the caller then runs repair_timing again, which sizes. Since the
+# rounds load placement estimates under sign-off's SPEF (flow/eco.tcl), the
+# driver's net and the buffer's are estimated; before that the timer read
+# the driver's old extracted load until the net was routed again. Without
+# the estimates, repair_timing's own buffering failed (RSZ-0075); with them
+# it works and strings chains of buffers, so the rounds leave it out and
+# this rule is the rounds' only way to buffer a failing path.
 proc larger_size_exists {cell} {
     if {![regexp {^(sg13g2_.*_)(\d+)$} [get_name $cell] -> stem drive]} { return 0 }
     foreach other [get_lib_cells "*/${stem}*"] {
