@@ -379,10 +379,58 @@ rebuffering works, where it had failed before (RSZ-0075), and it strung
 90 new rebuffer cells in the two rounds, none in runM's. The revision
 inherits the chain: its worst path has it too.
 
-Trial E19b (commit ba0bd5b on the same branch) keeps the estimates, repairs
-setup by sizing and pin swaps only (``-sequence sizeup,swap``) and drops
-the 0.3 ns rule; a whole ``make signoff SIGNOFF_FLAGS=--record`` on runM's
-base stages.
+Trial E19b: the estimates, with setup repaired by sizing and pin swaps
+----------------------------------------------------------------------
+
+Commit ba0bd5b on the same branch keeps the estimates, repairs setup by
+sizing and pin swaps only (``-sequence sizeup,swap``), as the rounds in
+effect did before (their rebuffering failed, RSZ-0075), and drops the
+0.3 ns rule. ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, HOME
+empty, in a worktree whose build/ held a copy of run runM's base stages up
+to the routed database (the ECO scripts are no input of those stages, so
+a clean run gives the same content; the GDS merge step ran again), from
+about 20:50 to 22:03 UTC.
+
+- Base round 1: no slew or capacitance miss in its view after the detour
+  rule, 2 drivers buffered by the failing-path rule, setup +0.053 ns after
+  repair with scan_en held; 1,228 cells changed. Round 2: +0.002 ns after
+  repair; 225 cells changed.
+- Revision: round 1 changed 2,370 cells, round 2 224.
+
+Sign-off, slow unless set:
+
+=================================  ==================  ==================
+figure                             runM                E19b
+=================================  ==================  ==================
+base verdict                       OPEN (slack)        OPEN (slack)
+base setup WNS, func               -0.350 ns           -0.222 ns
+base failing endpoints             34 (TNS -4.00 ns)   39 (TNS -3.93 ns)
+base hold WNS (fast, typ, slow)    +0.052, +0.076,     +0.025, +0.065,
+                                   +0.097 ns           +0.082 ns
+base electrical                    pass (19 of 19)     pass (19 of 19)
+revision verdict                   OPEN (slack,        OPEN (slack,
+                                   electrical)         electrical)
+revision setup WNS, func           -0.025 ns (4)       -0.007 ns (1)
+revision hold WNS (fast, 60 ps)    +0.033 ns           +0.00016 ns
+revision slew misses (0.8 ns)      18 (1.265 ns)       2 (1.124 ns)
+revision instances added or moved  1.27%               1.13%
+=================================  ==================  ==================
+
+Every other check of both sign-offs passed (27 each), lvs and the main
+rule decks included, and every base own check passed inside the run. The
+revision's own checks: instances and hold buffers pass, setup fails
+(-0.007 ns); the touched-instance list differed from the committed one
+(runL's), and is now E19b's. Worst paths: runs/E19b-timing.txt; every
+mode and corner: runs/E19b-base-timing.txt, runs/E19b-revision-timing.txt.
+
+The base's worst path now runs through lane 2 coder 8's
+sg13g2_nand4_1 ``_767_`` on 52.5 fF (0.83 ns, 0.97 ns slew), the kit's
+only nand4; round 2's view read it passing, so the failing-path rule did
+not take it. The revision's one failing endpoint runs through an
+sg13g2_nand2_1 on 62.8 fF, which a larger nand2 would drive; the
+revision's view read it passing too. The revision's hold margin at fast
+shrank to 0.16 ps. E19b's ECO scripts are main's since be0b7fa (with a
+comment changed since in flow/eco_rules.tcl).
 
 Trial E12: the revision in two rounds
 -------------------------------------

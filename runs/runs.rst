@@ -208,6 +208,14 @@ runM                   b076100     3      whole sign-off   -0.35     -4.0      +
                                                                                                                    on slack alone, revision OPEN (-0.025 ns,
                                                                                                                    18 slew misses); every figure as runL's
                                                                                                                    (eco-rounds.rst)
+E19                    beb6c41     3      base sign-off    -0.45     -4.6      +0.02   0         60,539 synth      placement estimates under sign-off's
+                                                                                                                   SPEF in the ECO rounds: revision slew
+                                                                                                                   misses 18 to 0, setup worse through
+                                                                                                                   rebuffer chains (eco-rounds.rst)
+E19b                   ba0bd5b     3      whole sign-off   -0.22     -3.9      +0.02   0         60,539 synth      E19 with setup by sizing and pin swaps:
+                                                                                                                   base OPEN on slack alone; revision
+                                                                                                                   -0.007 ns, 2 slew misses; runM's base
+                                                                                                                   stages copied (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -215,7 +223,7 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage, as do runJ, runK, runL, runM and E17 (runK's
+sign-off's figures after the post-route ECO stage, as do runJ, runK, runL, runM, E17, E19 and E19b (runK's
 from the command's verdict lines, read while it ran: the machine was shut
 down before its reports were copied; its base sign-off read 26 passed,
 open slack and electrical, 15 of 19 electrical items passed); E16's WNS is

@@ -4,88 +4,93 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Routed cowbird_enc, cells coloured by unit](runs/units.png)
 
-Base revision's database of run `runL` (commit 77aacbf, after its post-route ECO stage), drawn by scripts/unit_picture.py. Lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone (run runI).
+Base revision's database of run `E19b` (commit ba0bd5b, after its post-route ECO stage), drawn by scripts/unit_picture.py. Lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone (run runI).
 
 ## Status
 
-The design is **not signed off**, in either revision. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there. The figures below are from the latest whole run, **run `runL`**: `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of commit 77aacbf with build/ a link to an empty cache folder and HOME an empty folder, started 11:47 UTC on 2026-12-22 (routed database 12:27, base sign-off done 13:06). runL is the first whole run of the post-route stage in two rounds with every rule in every round and setup repaired with scan_en held (trial E16, runs/eco-rounds.rst).
+The design is **not signed off**, in either revision. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there.
 
-- Base revision: `SIGNOFF FAIL`, 26 checks passed, setup open (-0.350 ns at slow, 34 endpoints), and electrical "failed" only because nothing failed under its pending row any more: every electrical item passes (no slew, capacitance or fanout miss at any corner). That row is removed since e6042e4, so the same result now reads SIGNOFF OPEN on slack alone. lvs passes (12 of 12) inside the run. All own checks pass, utilization included (53.69%).
-- ECO revision: inside runL its sign-off stopped at once with SIGNOFF ERROR, because signoff/pending ran the key cowbird_enc_eco:electrical into its reason with no space (a fault of 3bbfd7b). After that file was mended (e6042e4's format), `make signoff-revision THREADS=6 SIGNOFF_FLAGS=--record` was run in runL's clone on runL's revision database (built inside runL; nothing was rebuilt): `SIGNOFF OPEN`, 27 passed, open slack (-0.025 ns, 4 endpoints) and electrical (18 pins over 0.8 ns at slow). Its own checks: instances and hold buffers pass, setup fails (-0.025 ns); check-eco-touched failed because the committed list was runJ's; e6042e4 commits the list written from runL's databases.
-- CI's test command (`make ci THREADS=4`, HOME empty) passed on 77aacbf in a clean clone.
+The figures below are from **run `E19b`** (commit ba0bd5b): `make signoff SIGNOFF_FLAGS=--record THREADS=8` with HOME an empty folder, on 2026-12-22, in a worktree whose build/ held a copy of run runM's stages up to the routed base database. runM is a clean clone of b076100 run the same way; the commits between them change only the ECO stage's scripts (flow/eco.tcl, flow/eco_rules.tcl, eco/revision.tcl), which are no input of those stages, so a clean run reaches the same routed database. From the routed database on, everything ran inside E19b's `make signoff`: both ECO stages, both sign-offs, all own checks. E19b's ECO stages are main's since be0b7fa; main has since changed a comment in flow/eco_rules.tcl, which makes `make` run the ECO stages again. No clean clone of main's present flow has run whole.
+
+- Base revision: `SIGNOFF OPEN`, 27 checks passed, setup open alone (-0.222 ns at slow, 39 endpoints; -0.350 ns in runL and runM). Electrical, lvs, the main rule decks and every own check pass.
+- ECO revision: `SIGNOFF OPEN`, 27 passed, open setup (-0.007 ns, 1 endpoint) and electrical (2 pins over 0.8 ns at slow; 18 in runL and runM). Its own checks: instances (1.13%) and hold buffers pass, setup fails; the touched list differed from the committed one (runL's) and is now E19b's.
+- Run runM (b076100, clean clone, 17:50 to 20:00 UTC) repeated runL to the last figure, and signed off both revisions inside one `make signoff` (base OPEN on slack alone, revision OPEN with -0.025 ns and 18 slew misses).
+- CI's test command (`make ci THREADS=4`, HOME empty) last passed on 77aacbf in a clean clone; it was not run on main's present commit.
 
 ### Base revision
 
-Every figure is from run `runL` (77aacbf) unless the source names another run.
+Every figure is from run `E19b` (ba0bd5b) unless the source names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.350 ns at slow (34 of 16,352 endpoints, TNS -4.00 ns), all in lane 1's interleaver, coder 10's fill_q[4] to words_reserved[8] worst; +2.432 ns at typical, +3.235 ns at fast; shift +3.816 ns. Best base sign-off figure -0.150 ns (trial E15, parasitics and timing only) | signoff slack, runL; runs/runL-timing.txt |
-| hold | 40 ps uncertainty | +0.052 ns at fast, +0.076 ns at typical, +0.097 ns at slow, both modes | signoff slack, runL |
-| max transition, load, fanout | 1.2 ns; cells' and SRAMs' own limits | no miss at any corner, either mode (19 of 19 items) | signoff electrical, runL |
-| clock-pin slew | 150 ps at typical | passes | signoff clocks, runL |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.552 ns, cfg_clk 2.359 ns, skew over both clocks' 7,723 sinks 0.458 ns | scripts/clock_tree.tcl (make signoff), runL |
-| equivalence | netlist equal to the RTL | equiv (6 of 6) and rtl (6 of 6) pass | signoff, runL |
-| parasitics, routing, antenna | every net whole, no violation | pass | signoff, runL |
-| LVS | layout equal to the netlist | passes (12 of 12) | signoff lvs, runL |
-| IR drop | 3% per rail | passes | signoff ir, runL |
-| DRC | clean | the kit's main decks pass (3 of 3); extra decks left out (`decks.extra_rules = false`), five of six passed on runI's base; density not checked | signoff drc, runL |
-| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, runL |
-| size | about 31,500 instances (specification's estimate) | 60,539 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py (make signoff), runL |
-| outline | die at most 3,296,000 um2 | 3,295,750 um2 | signoff goals, runL |
-| starting utilization | 53% | 53.69%, each cell at its placed size, the own tree's clock cells set apart | scripts/check_floorplan.tcl (make signoff), runL |
-| aspect, pin sides, halos, chains | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 ports, none off its side; 8 chains of 964 to 965 flops | scripts/check_floorplan.tcl (make signoff), runL |
-| scan, reset, feed points | eight chains flush; four-state reset | 4,825 shifts through all 8 chains pass; 9 control outputs known from cycle 4 of reset; feed points equal the committed list | own checks (make signoff), runL |
-| power | (no limit) | 67.0 mW | signoff power, runL |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup -0.222 ns at slow (39 of 16,352 endpoints, TNS -3.93 ns), all in the lanes' interleavers, lane 2 coder 8's fill_q[4] to words_reserved[7] worst; +2.435 ns at typical, +3.240 ns at fast; shift +3.821 ns | signoff slack, E19b; runs/E19b-timing.txt, runs/E19b-base-timing.txt |
+| hold | 40 ps uncertainty | +0.025 ns at fast, +0.065 ns at typical, +0.082 ns at slow | signoff slack, E19b |
+| max transition, load, fanout | 1.2 ns; cells' and SRAMs' own limits | no miss at any corner, either mode (19 of 19 items) | signoff electrical, E19b |
+| clock-pin slew | 150 ps at typical | passes | signoff clocks, E19b |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.543 ns, cfg_clk 2.355 ns, skew over both clocks' 7,723 sinks 0.449 ns | scripts/clock_tree.tcl (make signoff), E19b |
+| equivalence | netlist equal to the RTL | equiv (6 of 6) and rtl (6 of 6) pass | signoff, E19b |
+| parasitics, routing, antenna | every net whole, no violation | pass | signoff, E19b |
+| LVS | layout equal to the netlist | passes (12 of 12) | signoff lvs, E19b |
+| IR drop | 3% per rail | passes | signoff ir, E19b |
+| DRC | clean | the kit's main decks pass (3 of 3); the extra decks are left out of both configurations (`decks.extra_rules = false`); run with a copy that sets them, they pass on runM's base layout (runs/extra-decks.rst); density not checked | signoff drc, E19b and runM |
+| throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, E19b |
+| size | about 31,500 instances (specification's estimate) | 60,539 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py (make signoff), E19b |
+| outline | die at most 3,296,000 um2 | 3,295,750 um2 | signoff goals, E19b |
+| starting utilization | 53% | 53.69%, each cell at its placed size, the own tree's clock cells set apart | scripts/check_floorplan.tcl (make signoff), E19b |
+| aspect, pin sides, halos, chains | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 ports, none off its side; 8 chains of 964 to 965 flops | scripts/check_floorplan.tcl (make signoff), E19b |
+| scan, reset, feed points | eight chains flush; four-state reset | 4,825 shifts through all 8 chains pass; 9 control outputs known from cycle 4 of reset; feed points equal the committed list | own checks (make signoff), E19b |
+| hold buffers | under 8% of cell area | 581, 0.82% | scripts/hold_buffers.tcl (make signoff), E19b |
+| power | (no limit) | 67.0 mW | signoff power, E19b |
 
 ### ECO revision
 
-`make eco-revision` built runL's revision from its base database in two rounds (2,633 cells changed in round 1, 352 in round 2). Sign-off and own checks as described under Status.
+`make eco-revision` built E19b's revision from its base database in two rounds (2,370 cells changed in round 1, 224 in round 2). Sign-off and own checks as described under Status.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| hold | 60 ps uncertainty | +0.033 ns at fast, +0.048 ns at typical, +0.059 ns at slow, both modes | signoff slack, runL's revision |
-| max transition | 0.8 ns | 18 pins over at slow in each mode (worst 1.265 ns, lane 0's interleaver gate _06558_/Y into the round-2 buffer eco2_slew212057), none at typical and fast; no capacitance miss | signoff electrical, runL's revision |
-| instances added or moved | at most 4% of the base's | 735 added and 188 moved, 1.27% of 72,411 (1,013 resized) | make eco-checks, runL's revision |
-| hold buffers | under 8% of cell area | 588, 0.82% | make eco-checks, runL's revision |
-| setup at slow, both modes | zero or better | func -0.025 ns (4 endpoints, TNS -0.069 ns, lane 1's coder_select[52] to queue_ready), shift +3.815 ns: the own target fails | signoff slack and make eco-checks, runL's revision |
-| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen (6 of 6) pass | signoff, runL's revision |
-| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main decks), routing and ir pass | signoff, runL's revision |
+| hold | 60 ps uncertainty | +0.00016 ns at fast, +0.047 ns at typical, +0.065 ns at slow | signoff slack, E19b's revision |
+| max transition | 0.8 ns | 2 pins over at slow in each mode (1.124 ns, lane 1's interleaver gate _06960_/Y into the round-2 repair buffer wire11893), none at typical and fast; no capacitance miss | signoff electrical, E19b's revision |
+| instances added or moved | at most 4% of the base's | 606 added and 214 moved, 1.13% of 72,375 (883 resized) | make eco-checks, E19b's revision |
+| hold buffers | under 8% of cell area | 582, 0.82% | make eco-checks, E19b's revision |
+| setup at slow, both modes | zero or better | func -0.007 ns (1 endpoint, lane 1's span_floor[2] to force_target[4]), shift +2.470 ns: the own target fails | signoff slack and make eco-checks, E19b's revision |
+| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen (6 of 6) pass | signoff, E19b's revision |
+| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main decks), routing and ir pass | signoff, E19b's revision |
 
-The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; the committed list is runL's.
+The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; the committed list is E19b's.
 
 ## Closed
 
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors.
-- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). In runL's sign-off bench (16 of 16, with the abort-word timing of 825ca35), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
-- Base electrical: no slew, capacitance or fanout miss at any corner in runL (79 pins at slow in runJ).
-- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk, a copy of each clock gate at each group of its registers that lies more than 300 um from the rest. Insertion and skew over both clocks pass the own check in runL, and clock-pin slew passes sign-off.
-- Post-route ECO stage (flow/eco.tcl, flow/eco_rules.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`, in two rounds, each on sign-off's extraction of the database it starts from: sizing, pin swaps and buffers at SRAM pins, detoured nets and one-drive gates on failing paths, setup repaired with scan_en held at 0; changed cells legalized with the rest locked, only touched nets routed again (1,347 cells in round 1 and 203 in round 2 in runL), open nets found and routed again.
-- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in runL, both revisions.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runI's databases of both revisions, not on runL's.
-- Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets. In runL all base checks pass inside `make signoff`; of the revision's, setup fails and the touched list differed (above).
+- Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze: the skid buffer behind m_cmp_tready (332ddbc, review finding R-1), the lane's own register of the merger's reads (0bb0908), the interleaver and coder timing work (7da7dd1), and the removal of register pairs that always held equal values (995c8b4, 5b89ca3). In E19b's sign-off bench (16 of 16, with the abort-word timing of 825ca35), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
+- Base electrical: no slew, capacitance or fanout miss at any corner in runL, runM and E19b (79 pins at slow in runJ).
+- Clock tree designed by script (flow/clock_trunk.tcl, doc/plan.rst, Clock tree): trunk, branches and taps by query, cfg_clk balanced to core_clk, a copy of each clock gate at each group of its registers that lies more than 300 um from the rest. Insertion and skew over both clocks pass the own check in E19b, and clock-pin slew passes sign-off.
+- Post-route ECO stage (flow/eco.tcl, flow/eco_rules.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`, in two rounds, each on sign-off's extraction of the database it starts from, with placement estimates for the nets that a round makes or changes: sizing and pin swaps, buffers at SRAM pins, detoured nets and one-drive gates on failing paths, setup repaired with scan_en held at 0; changed cells legalized with the rest locked, only touched nets routed again (1,228 cells in round 1 and 225 in round 2 in E19b), open nets found and routed again.
+- Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in E19b, both revisions.
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runM's databases of both revisions and on E19b's (the clock insertion of every corner is in doc/integration.rst).
+- The kit's extra rule decks pass on runM's base layout, all six, in 73 minutes (runs/extra-decks.rst).
+- Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets. In E19b all base checks pass inside `make signoff`; of the revision's, setup fails and the touched list differed (above).
 
 ## Open (signoff/pending)
 
-- Base setup at slow: -0.350 ns on 34 endpoints in runL, all in lane 1's interleaver, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved. The data path takes about 7.9 ns through some 30 cells; the worst runs through coder 10's sg13g2_nor3_2 on 79.7 fF (0.70 ns), a gate of the kit's largest size of its function. The ECO rounds' own view reads the paths passing after repair (+0.007 ns in runL's round 2) and the routed result does not keep it. A third round on runL's result (trial E17, 98 cells changed) read -0.250 ns with 20 new slew misses at slow (worst at an antenna diode's net, 1.785 ns); trial E18 (the one-drive-gate rule before setup repair, on paths within 0.3 ns) was started on runL's routed database and had no result when this was written. Best base figure: -0.150 ns (E15). Deeper fix not yet tried on a whole run: pipelining the reservation path in the RTL (trial R1 history in runs/interleaver-timing.rst).
-- ECO revision setup at slow: -0.025 ns on 4 endpoints (lane 1's coder_select to queue_ready, ending in an sg13g2_nand3_1 on 50 fF); the revision's own setup target fails with it.
-- ECO revision transition: 18 pins over 0.8 ns at slow (worst 1.265 ns), on nets of the last round's buffers, which only sign-off extracts.
-- The extra rule decks: the fifth has never finished here, so the kit's extra rules have not all been run on any layout; release runs leave them out by the command's own rule.
-- The views were not built on runL's databases.
+- Base setup at slow: -0.222 ns on 39 endpoints in E19b, in the lanes' interleavers, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved. The data path takes about 7.9 ns through some 30 cells; the worst runs through lane 2 coder 8's sg13g2_nand4_1 on 52.5 fF (0.83 ns), the kit's only nand4. The ECO rounds' own view reads the paths passing after repair (+0.002 ns in E19b's round 2) and the routed result does not keep it. Trials E17 (a third round: -0.250 ns with 20 new slew misses) and E19 (rebuffering with estimates: -0.453 ns) were not taken. Deeper fix not yet tried on a whole run: pipelining the reservation path in the RTL (trial R1 history in runs/interleaver-timing.rst).
+- ECO revision setup at slow: -0.007 ns on 1 endpoint (lane 1's span_floor[2] to force_target[4], through an sg13g2_nand2_1 on 62.8 fF); the revision's own setup target fails with it.
+- ECO revision transition: 2 pins over 0.8 ns at slow (1.124 ns), on the net into a buffer that the last round's repair_design placed on an estimated wire.
+- The extra rule decks are still left out of both configurations; they passed on runM's base layout only (E19b's layouts: runs/extra-decks.rst).
 
 ## Weaknesses
 
-- runL's revision sign-off and own checks ran after the run, in its clone, with signoff/pending mended (and 6 threads): not inside the whole `make signoff`.
-- runL's base sign-off reads FAIL, not OPEN, only for the pending row under which nothing failed; it was not run again with the row removed.
-- Trials E17 and E18 ran on copies of runL's databases with the ORFS steps of flow/flow.mk called by a script outside the repository, and with parasitics, timing, antenna, electrical and slack checked only.
+- E19b's base stages are a copy of runM's, not built inside its own run; their equality with a clean run rests on the ECO scripts being no input of those stages and on runM having repeated runL to the last figure.
+- No clean clone of main's present flow has run whole, and CI was not run on it.
+- The revision's hold margin at fast is 0.16 ps with the 60 ps uncertainty (E19b; +0.033 ns in runL and runM): the placement estimates let its repair work closer to the limit, and any change in extraction may turn it into a miss.
+- Trials E17, E18 and E19's first attempt ran on copies of databases with the ORFS steps called by scripts outside the repository; E18 was lost with the machine before its result.
 - The trials E3 to E9b, E9I and R1 ran at four threads (E3 six, E9I three, E7 two), from runH's placed or routed database or, for R1, from synthesis; their figures are not those a whole run at the pinned eight threads would give.
 - Trial R1's mutant draw, on RTL whose m = 1 coders are those of main, found a survivor that main's draws have not: bit 3 of the sum in coder 1's short_after stuck at 0 (survivor 25). It was not analysed, so the bench may not see a wrong reservation test in the m = 1 coders.
-- The ECO stages' repair_design gives a net it splits a buffer sized for no wire, since a new net has no extraction; the last round leaves out the two weakest buffers for that reason, but nets it changes are first extracted by sign-off.
+- The ECO stages' new nets are timed on placement estimates until sign-off extracts them; the last round's buffers are placed on estimated wires (E19b's two transition misses), and the rounds' own view reads setup better than sign-off by about 0.2 ns.
 - Antenna diodes that the post-route stage's antenna loop adds after repair are not seen by that round's repair (E17's worst slew miss).
 - The gate-term proof for the RTL before 7da7dd1 (cc4c60b) holds only under four assumptions on the lane's environment, not proved on the block. Its mutant is not drawn on 7da7dd1, and the proof was removed with it.
 - The cycle difference once seen in `test=fullbuffer` with the first interleaver attempt did not come back in four seeds; we take it to have come from a scratch monitor, which is not proved.
 - The core reset's last synchronizer stage drives every synchronous clear across the die; copying it per region failed the crossings check (one first stage may feed only one flop), so those paths stay long.
-- A hand-made mutation of the skid buffer (runs/trials/skid-abort-delay.patch), which delays the first word after the abort words by a cycle, survived the bench of release 1.0; since 825ca35 the bench times the stream around abort words and fails on it (runs/skid-abort.rst). The sign-off command's own mutant draw on runL's bench passed (2 of 2); the hand-made mutant was run on the RTL bench only.
+- A hand-made mutation of the skid buffer (runs/trials/skid-abort-delay.patch), which delays the first word after the abort words by a cycle, survived the bench of release 1.0; since 825ca35 the bench times the stream around abort words and fails on it (runs/skid-abort.rst). The sign-off command's own mutant draw on E19b's bench passed (2 of 2); the hand-made mutant was run on the RTL bench only.
 - Cycle counts of single split pairs were checked by a scratch simulation of the interleaver, not by a kept test.
 - The bench does not see which lane takes a segment, and cannot time a DONE clear against DONE being set in the same cycle.
 - The scan shift simulation is zero-delay and tests shifting only.
@@ -126,6 +131,6 @@ The level is flat, so its timing is flat timing: `signoff`'s slack checks on the
 | scripts/ | own checks and generators |
 | signoff/ | sign-off configurations of both revisions, locked limits, feed points (generated by scripts/power_sources.py) and open items |
 | doc/ | plan, interface, design review, integration notes |
-| runs/ | run table, run records, pictures, report excerpts, and signoff.csv (figures of release run `runJ`, both revisions, written by `signoff run --record`) |
+| runs/ | run table, run records, pictures, report excerpts, and signoff.csv (figures of run `E19b`, both revisions, written by `signoff run --record`) |
 
 `make place` runs the flow through global placement, `make detail-place` through detailed placement, `make cts`, `make global-route`, `make route` and `make final` through the later stages, `make eco` through the post-route ECO stage, `make bench` the function checks, and `make cases` regenerates the vectors. Build results go to build/, which may be a link to a cache folder. The flow reads a copy of its sources that rsync updates by content, so a stage is redone only when the content of its inputs changes.
