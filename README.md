@@ -73,7 +73,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 ## Open (signoff/pending)
 
 - Base setup at slow: -0.222 ns on 39 endpoints in E19b, in the lanes' interleavers, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved. The data path takes about 7.9 ns through some 30 cells; the worst runs through lane 2 coder 8's sg13g2_nand4_1 on 52.5 fF (0.83 ns), the kit's only nand4. The ECO rounds' own view reads the paths passing after repair (+0.002 ns in E19b's round 2) and the routed result does not keep it. Trials E17 (a third round: -0.250 ns with 20 new slew misses) and E19 (rebuffering with estimates: -0.453 ns) were not taken. Deeper fix not yet tried on a whole run: pipelining the reservation path in the RTL (trial R1 history in runs/interleaver-timing.rst).
-- ECO revision setup at slow: -0.007 ns on 1 endpoint (lane 1's span_floor[2] to force_target[4], through an sg13g2_nand2_1 on 62.8 fF); the revision's own setup target fails with it.
+- ECO revision setup at slow: -0.007 ns on 1 endpoint (lane 1's span_floor[2] to force_target[4], through an sg13g2_nand2_1 on 62.8 fF); the revision's own setup target fails with it. The revision's setup guard (eco/revision.tcl) sizes only where its own view reads a path below zero, with no margin; a margin such as the base rounds' 0.05 ns has not been tried.
 - ECO revision transition: 2 pins over 0.8 ns at slow (1.124 ns), on the net into a buffer that the last round's repair_design placed on an estimated wire.
 - The extra rule decks are still left out of both configurations; they passed on runM's base layout only (E19b's layouts: runs/extra-decks.rst).
 
