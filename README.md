@@ -15,7 +15,7 @@ The figures below are from **run `E19b`** (commit ba0bd5b): `make signoff SIGNOF
 - Base revision: `SIGNOFF OPEN`, 27 checks passed, setup open alone (-0.222 ns at slow, 39 endpoints; -0.350 ns in runL and runM). Electrical, lvs, the main rule decks and every own check pass.
 - ECO revision: `SIGNOFF OPEN`, 27 passed, open setup (-0.007 ns, 1 endpoint) and electrical (2 pins over 0.8 ns at slow; 18 in runL and runM). Its own checks: instances (1.13%) and hold buffers pass, setup fails; the touched list differed from the committed one (runL's) and is now E19b's.
 - Run runM (b076100, clean clone, 17:50 to 20:00 UTC) repeated runL to the last figure, and signed off both revisions inside one `make signoff` (base OPEN on slack alone, revision OPEN with -0.025 ns and 18 slew misses).
-- CI's test command (`make ci THREADS=4`, HOME empty) last passed on 77aacbf in a clean clone; it was not run on main's present commit.
+- CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed on 7a0cf64 in a clean clone in about 11 minutes; the commits after it change documents only.
 
 ### Base revision
 
@@ -80,7 +80,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 ## Weaknesses
 
 - E19b's base stages are a copy of runM's, not built inside its own run; their equality with a clean run rests on the ECO scripts being no input of those stages and on runM having repeated runL to the last figure.
-- No clean clone of main's present flow has run whole, and CI was not run on it.
+- No clean clone of main's present flow has run `make signoff` whole.
 - The revision's hold margin at fast is 0.16 ps with the 60 ps uncertainty (E19b; +0.033 ns in runL and runM): the placement estimates let its repair work closer to the limit, and any change in extraction may turn it into a miss.
 - Trials E17, E18 and E19's first attempt ran on copies of databases with the ORFS steps called by scripts outside the repository; E18 was lost with the machine before its result.
 - The trials E3 to E9b, E9I and R1 ran at four threads (E3 six, E9I three, E7 two), from runH's placed or routed database or, for R1, from synthesis; their figures are not those a whole run at the pinned eight threads would give.
