@@ -35,5 +35,21 @@ Run E19b's layouts
 ------------------
 
 The same on the GDS of both revisions of run E19b (ba0bd5b), with
-``-j 5`` each, started 21:58 UTC: see the last section of this page for
-their result.
+``-j 5`` each and side by side, started about 21:58 UTC, nice 5, beside
+the views and CI:
+
+::
+
+    base revision:  PASS  drc          3 of 3 items passed, 4352 s
+    ECO revision:   PASS  drc          3 of 3 items passed, 4073 s
+
+with the same two notes (the kit's SRAMs are black boxes; density was not
+checked). Each extra deck reported 0 errors in each revision; extra4 was
+the last to finish (4,093 s in the base revision, 3,818 s in the ECO
+revision).
+
+Since these runs both configurations set ``extra_rules = true``
+(signoff/cowbird_enc.toml and signoff/cowbird_enc_eco.toml). Sign-off's
+time-out for a kit deck on a large block is 180 minutes, times the
+configurations' patience of 4. No whole ``make signoff`` has run with
+them yet; runM's and E19b's whole sign-offs left them out.

@@ -22,15 +22,16 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the revision adds buffers and resizes cells on the routed base database, and nothing else"
 
 # RULE DECKS
-# The kit's main rule decks run on every sign-off; its extra rule decks are
-# left out, as a release run of a block over 10,000 cells leaves them out.
-# They are left out because one of them (the fifth) had not finished after
-# 2 h 40 min in runs runH and runI, in either revision, so a whole make
-# signoff could not end; the other five passed with no marker on run runI's
-# base revision (four of them on its ECO revision). Sign-off prints the
-# omission on every run.
+# The kit's main and extra rule decks run on every sign-off (a release run
+# of a block over 10,000 cells leaves the extra ones out by the command's
+# own rule). The extra decks were left out until 2026-12-22, because in
+# runs runH and runI one of them had not finished after 2 h 40 min; on the
+# machine of that day they all finished, in about 73 minutes with -j 5 or
+# 6, and passed on the layouts of run runM's base revision and of both of
+# run E19b's revisions (runs/extra-decks.rst). The whole sign-offs of runM
+# and E19b ran without them.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # MODES
 [[mode]]

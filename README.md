@@ -10,7 +10,7 @@ Base revision's database of run `E19b` (commit ba0bd5b, after its post-route ECO
 
 The design is **not signed off**, in either revision. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there.
 
-The figures below are from **run `E19b`** (commit ba0bd5b): `make signoff SIGNOFF_FLAGS=--record THREADS=8` with HOME an empty folder, on 2026-12-22, in a worktree whose build/ held a copy of run runM's stages up to the routed base database. runM is a clean clone of b076100 run the same way; the commits between them change only the ECO stage's scripts (flow/eco.tcl, flow/eco_rules.tcl, eco/revision.tcl), which are no input of those stages, so a clean run reaches the same routed database. From the routed database on, everything ran inside E19b's `make signoff`: both ECO stages, both sign-offs, all own checks. E19b's ECO stages are main's since be0b7fa; main has since changed a comment in flow/eco_rules.tcl, which makes `make` run the ECO stages again. No clean clone of main's present flow has run whole.
+The figures below are from **run `E19b`** (commit ba0bd5b): `make signoff SIGNOFF_FLAGS=--record THREADS=8` with HOME an empty folder, on 2026-12-22, in a worktree whose build/ held a copy of run runM's stages up to the routed base database. runM is a clean clone of b076100 run the same way; the commits between them change only the ECO stage's scripts (flow/eco.tcl, flow/eco_rules.tcl, eco/revision.tcl), which are no input of those stages, so a clean run reaches the same routed database. From the routed database on, everything ran inside E19b's `make signoff`: both ECO stages, both sign-offs, all own checks. E19b's ECO stages are main's since be0b7fa; main has since changed a comment in flow/eco_rules.tcl, which makes `make` run the ECO stages again, and both sign-off configurations now run the kit's extra rule decks, which E19b's sign-offs left out (they passed in runs of their own on E19b's layouts). No clean clone of main's present flow has run whole.
 
 - Base revision: `SIGNOFF OPEN`, 27 checks passed, setup open alone (-0.222 ns at slow, 39 endpoints; -0.350 ns in runL and runM). Electrical, lvs, the main rule decks and every own check pass.
 - ECO revision: `SIGNOFF OPEN`, 27 passed, open setup (-0.007 ns, 1 endpoint) and electrical (2 pins over 0.8 ns at slow; 18 in runL and runM). Its own checks: instances (1.13%) and hold buffers pass, setup fails; the touched list differed from the committed one (runL's) and is now E19b's.
@@ -32,7 +32,7 @@ Every figure is from run `E19b` (ba0bd5b) unless the source names another run.
 | parasitics, routing, antenna | every net whole, no violation | pass | signoff, E19b |
 | LVS | layout equal to the netlist | passes (12 of 12) | signoff lvs, E19b |
 | IR drop | 3% per rail | passes | signoff ir, E19b |
-| DRC | clean | the kit's main decks pass (3 of 3); the extra decks are left out of both configurations (`decks.extra_rules = false`); run with a copy that sets them, they pass on runM's base layout (runs/extra-decks.rst); density not checked | signoff drc, E19b and runM |
+| DRC | clean | the kit's main decks pass (3 of 3) in E19b's sign-off, which left the extra decks out; run on the same GDS with a copy of the configuration that sets them, main and extra decks pass (3 of 3, 73 minutes), as on runM's base; the configuration sets them since; density not checked | signoff drc, E19b; runs/extra-decks.rst |
 | throughput | segment_cycles x lanes at most 13,000 | 4,283.5 x 3 = 12,850.5 | signoff bench, E19b |
 | size | about 31,500 instances (specification's estimate) | 60,539 cells at synthesis with three lanes; doc/plan.rst, Size, derives the count by unit | scripts/cell_budget.py (make signoff), E19b |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | signoff goals, E19b |
@@ -54,7 +54,7 @@ Every figure is from run `E19b` (ba0bd5b) unless the source names another run.
 | hold buffers | under 8% of cell area | 582, 0.82% | make eco-checks, E19b's revision |
 | setup at slow, both modes | zero or better | func -0.007 ns (1 endpoint, lane 1's span_floor[2] to force_target[4]), shift +2.470 ns: the own target fails | signoff slack and make eco-checks, E19b's revision |
 | equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen (6 of 6) pass | signoff, E19b's revision |
-| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main decks), routing and ir pass | signoff, E19b's revision |
+| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main decks; extra decks too in a separate run on the same GDS), routing and ir pass | signoff, E19b's revision; runs/extra-decks.rst |
 
 The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; the committed list is E19b's.
 
@@ -67,7 +67,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Post-route ECO stage (flow/eco.tcl, flow/eco_rules.tcl, flow/eco_route.tcl) as the base revision's last step of `make signoff`, in two rounds, each on sign-off's extraction of the database it starts from, with placement estimates for the nets that a round makes or changes: sizing and pin swaps, buffers at SRAM pins, detoured nets and one-drive gates on failing paths, setup repaired with scan_en held at 0; changed cells legalized with the rest locked, only touched nets routed again (1,228 cells in round 1 and 225 in round 2 in E19b), open nets found and routed again.
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off in E19b, both revisions.
 - Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built and checked on runM's databases of both revisions and on E19b's (the clock insertion of every corner is in doc/integration.rst).
-- The kit's extra rule decks pass on runM's base layout, all six, in 73 minutes (runs/extra-decks.rst).
+- The kit's extra rule decks, never finished before, pass on runM's base layout and on both of E19b's layouts, all six, in about 73 minutes a revision (runs/extra-decks.rst); both configurations run them since.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there): floorplan, utilization, aspect and pin sides, constraints and reset entry, the SDC written between stages, clock insertion and skew over both clocks, hold-buffer area, feed points, the four-state reset simulation, the scan shift simulation, cells by unit, and the ECO revision's targets. In E19b all base checks pass inside `make signoff`; of the revision's, setup fails and the touched list differed (above).
 
 ## Open (signoff/pending)
@@ -75,12 +75,11 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Base setup at slow: -0.222 ns on 39 endpoints in E19b, in the lanes' interleavers, from the coders' fill registers through the reservation terms, the OR of sixteen coders' reservations and the count to words_reserved. The data path takes about 7.9 ns through some 30 cells; the worst runs through lane 2 coder 8's sg13g2_nand4_1 on 52.5 fF (0.83 ns), the kit's only nand4. The ECO rounds' own view reads the paths passing after repair (+0.002 ns in E19b's round 2) and the routed result does not keep it. Trials E17 (a third round: -0.250 ns with 20 new slew misses) and E19 (rebuffering with estimates: -0.453 ns) were not taken. Deeper fix not yet tried on a whole run: pipelining the reservation path in the RTL (trial R1 history in runs/interleaver-timing.rst).
 - ECO revision setup at slow: -0.007 ns on 1 endpoint (lane 1's span_floor[2] to force_target[4], through an sg13g2_nand2_1 on 62.8 fF); the revision's own setup target fails with it. The revision's setup guard (eco/revision.tcl) sizes only where its own view reads a path below zero, with no margin; a margin such as the base rounds' 0.05 ns has not been tried.
 - ECO revision transition: 2 pins over 0.8 ns at slow (1.124 ns), on the net into a buffer that the last round's repair_design placed on an estimated wire.
-- The extra rule decks are still left out of both configurations; they passed on runM's base layout only (E19b's layouts: runs/extra-decks.rst).
 
 ## Weaknesses
 
 - E19b's base stages are a copy of runM's, not built inside its own run; their equality with a clean run rests on the ECO scripts being no input of those stages and on runM having repeated runL to the last figure.
-- No clean clone of main's present flow has run `make signoff` whole.
+- No clean clone of main's present flow has run `make signoff` whole; in particular no whole run has had the extra rule decks in it (they passed in runs of their own on E19b's layouts).
 - The revision's hold margin at fast is 0.16 ps with the 60 ps uncertainty (E19b; +0.033 ns in runL and runM): the placement estimates let its repair work closer to the limit, and any change in extraction may turn it into a miss.
 - Trials E17, E18 and E19's first attempt ran on copies of databases with the ORFS steps called by scripts outside the repository; E18 was lost with the machine before its result.
 - The trials E3 to E9b, E9I and R1 ran at four threads (E3 six, E9I three, E7 two), from runH's placed or routed database or, for R1, from synthesis; their figures are not those a whole run at the pinned eight threads would give.
