@@ -42,17 +42,25 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # Fill cells go and incremental global routing starts before the
 # estimates: a cell removed after them leaves nets marked for estimation,
 # and the resizer then stops with EST-0104 (trial E19's first attempt).
+# The reading is repeated after each repair below, since the resizer
+# estimates again each net whose driver or load it resizes, in place of
+# sign-off's extraction of that net (flow/eco.tcl, PARASITICS).
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
-    set files [glob -nocomplain -directory $::env(REVISION_PARASITICS) $pattern]
-    if {[llength $files] != 1} {
-        utl::error FLW 970 "Expected one $pattern in $::env(REVISION_PARASITICS), found [llength $files]."
+proc revision_read_parasitics {{announce 0}} {
+    estimate_parasitics -placement
+    foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
+        set files [glob -nocomplain -directory $::env(REVISION_PARASITICS) $pattern]
+        if {[llength $files] != 1} {
+            utl::error FLW 970 "Expected one $pattern in $::env(REVISION_PARASITICS), found [llength $files]."
+        }
+        read_spef -corner $corner [lindex $files 0]
+        if {$announce} {
+            utl::info FLW 971 "Corner $corner: parasitics from [lindex $files 0]."
+        }
     }
-    read_spef -corner $corner [lindex $files 0]
-    utl::info FLW 971 "Corner $corner: parasitics from [lindex $files 0]."
 }
+revision_read_parasitics 1
 
 proc revision_report {label} {
     utl::info FLW 972 "$label:"
@@ -90,7 +98,12 @@ buffer_sram_inputs $revision_prefix
 if {$revision_round >= 2} {
     set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Two passes, the parasitics read again after each: the first pass's
+# resized drivers are judged by their nets' extraction in the second.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    revision_read_parasitics
+}
 if {$revision_round >= 2} {
     unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
@@ -125,20 +138,30 @@ for {set round 0} {$round < 4} {incr round} {
 
 # SETUP GUARD
 # The revision keeps the base's setup slack, or zero where the base meets it.
-# Should buffering have taken a path below that, sizing alone repairs it.
+# Should buffering have taken a path below that, sizing alone repairs it, to
+# a margin above the floor: in run E19b the revision's last round read no
+# failing path and sign-off -0.007 ns on one, through a gate whose load the
+# round had only estimated.
+set setup_margin 0.05
+revision_read_parasitics
 set setup_floor [expr {min($setup_before, 0.0)}]
 set_case_analysis 0 [get_ports scan_en]
-if {[worst_slack -max] < $setup_floor} {
-    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-        -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+# Sizing in passes, the parasitics read again after each (flow/eco.tcl,
+# setup repair).
+for {set pass 1} {$pass <= 3 && [worst_slack -max] < $setup_floor + $setup_margin} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+    revision_read_parasitics
+    revision_report "Setup pass $pass, parasitics read again"
 }
 # FAILING PATHS
-# In each round, a gate of the kit's only drive on a path that still fails
-# gets a buffer beside it that takes its load (flow/eco_rules.tcl), and
-# sizing follows.
-if {[buffer_failing_path_drivers $revision_prefix]} {
-    repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-        -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+# In each round, a gate of the kit's only drive on a path that still fails,
+# or comes within the margin of failing, gets a buffer beside it that takes
+# its load (flow/eco_rules.tcl), and sizing follows.
+if {[buffer_failing_path_drivers $revision_prefix [expr {$setup_floor + $setup_margin}]]} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
+        -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+    revision_read_parasitics
 }
 unset_case_analysis [get_ports scan_en]
 utl::info FLW 975 "Revision repair took [expr {[clock seconds] - $repair_start}] s."

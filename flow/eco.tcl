@@ -50,17 +50,29 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # Fill cells go and incremental global routing starts before the
 # estimates: a cell removed after them leaves nets marked for estimation,
 # and the resizer then stops with EST-0104 (trial E19's first attempt).
+# The same reading is repeated after each pass of setup repair below:
+# repair_timing estimates again each net whose driver or load it resizes,
+# so that the sign-off extraction of that net, and of the clock net of a
+# resized register, gives way to a placement estimate. On run E19b's second
+# round (a probe that repeated it), the repair read +0.056 ns on the path
+# that sign-off later read at -0.222 ns, and the same database with its
+# parasitics read again read -0.111 ns before any routing.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
-foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
-    set files [glob -nocomplain -directory $::env(ECO_PARASITICS) $pattern]
-    if {[llength $files] != 1} {
-        utl::error FLW 960 "Expected one $pattern in $::env(ECO_PARASITICS), found [llength $files]."
+proc eco_read_parasitics {{announce 0}} {
+    estimate_parasitics -placement
+    foreach {corner pattern} {slow *slow*.spef fast *fast*.spef} {
+        set files [glob -nocomplain -directory $::env(ECO_PARASITICS) $pattern]
+        if {[llength $files] != 1} {
+            utl::error FLW 960 "Expected one $pattern in $::env(ECO_PARASITICS), found [llength $files]."
+        }
+        read_spef -corner $corner [lindex $files 0]
+        if {$announce} {
+            utl::info FLW 961 "Corner $corner: parasitics from [lindex $files 0]."
+        }
     }
-    read_spef -corner $corner [lindex $files 0]
-    utl::info FLW 961 "Corner $corner: parasitics from [lindex $files 0]."
 }
+eco_read_parasitics 1
 
 proc eco_report {label} {
     utl::info FLW 962 "$label:"
@@ -195,13 +207,33 @@ eco_report "After the detour rule"
 # pin swaps; a probe, not routed). Pin swaps change only connections, which
 # the cell record sees, so their nets are routed again.
 set_case_analysis 0 [get_ports scan_en]
-# Setup repair sizes and swaps pins only. With the placement estimates in
-# place, its rebuffering works, and in trial E19 it strung chains of up to
-# eleven sg13g2_buf_1 cells (90 new rebuffer cells), 1.5 ns on the worst
-# path that sign-off read; buffers come only from the rules.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
+# Setup repair sizes cells only, in passes, and the parasitics are read
+# again after each pass, so that each pass starts from sign-off's
+# extraction of every net that still has its routed wire. Trial E19 showed
+# that rebuffering with estimates strings chains of up to eleven
+# sg13g2_buf_1 cells (90 new rebuffer cells, 1.5 ns on the worst path that
+# sign-off read); buffers come only from the rules. Pin swaps are left out
+# too: a swapped pin leaves the net's extraction naming the pin it had
+# before. On run E19b's second round, sizing in passes read -0.177, -0.066,
+# +0.004 and +0.004 ns after reading the parasitics again, where one pass
+# of sizing and pin swaps had read +0.050 ns in its own view and -0.481 ns
+# with the parasitics read again (a probe, not routed).
+set setup_margin 0.05
+set setup_passes 4
+set last_slack -1e30
+for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -verbose
+    eco_read_parasitics
+    eco_report "Setup pass $pass, parasitics read again"
+    set slack [worst_slack -max]
+    if {$slack >= $setup_margin || $slack <= $last_slack + 0.001} {
+        break
+    }
+    set last_slack $slack
+}
 if {[buffer_failing_path_drivers $eco_prefix]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup,swap -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -verbose
+    eco_read_parasitics
 }
 eco_report "After the failing-path rule"
 unset_case_analysis [get_ports scan_en]
@@ -211,7 +243,8 @@ set ::gate_repair_estimate none
 source [file join [file dirname [info script]] gate_repair.tcl]
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 utl::info FLW 963 "ECO repair took [expr {[clock seconds] - $repair_start}] s."
-eco_report "After repair, before legalization"
+eco_read_parasitics
+eco_report "After repair, before legalization, parasitics read again"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 set ::eco_before $before
