@@ -235,6 +235,22 @@ if {[buffer_failing_path_drivers $eco_prefix]} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -verbose
     eco_read_parasitics
 }
+# USEFUL SKEW, LAST ROUND
+# What sizing leaves under 0.2 ns in the last round's view, a register that
+# can lend the time closes with a later clock (flow/useful_skew.tcl). The
+# target is the gap that trial E21 measured between its last round's view
+# (+0.041 ns on lane 1's words_reserved[8]) and sign-off (-0.114 ns), made
+# of the longer wires of the nets that the round routed again. Sizing
+# follows on what the new clocks took from the paths they launch.
+if {$eco_round >= 2} {
+    source [file join [file dirname [info script]] useful_skew.tcl]
+    if {[delay_capture_clocks $eco_prefix 0.2]} {
+        eco_read_parasitics
+        eco_report "After useful skew, parasitics read again"
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -verbose
+        eco_read_parasitics
+    }
+}
 eco_report "After the failing-path rule"
 unset_case_analysis [get_ports scan_en]
 # Chains of rebuffer cells are not removed here: remove_buffers with global

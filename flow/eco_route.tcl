@@ -24,8 +24,12 @@ foreach inst $locked {
 utl::info FLW 990 "Placement violations [check_placement -verbose]."
 
 # TOUCHED NETS
-# Every net on a new, resized, moved or pin-swapped cell loses its wire, so
-# that the router connects it again to the pins as they are now.
+# Every net on a new, resized or moved cell loses its wire, so that the
+# router connects it again to the pins as they are now. A cell whose master,
+# place and orientation are unchanged, and whose connections alone changed
+# (a load behind a new buffer, a register on a new clock net), gives up only
+# the nets of the pins that changed, the net each pin left and the net it
+# joined: its other nets keep their routed wires, and their extraction.
 proc eco_destroy_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -34,17 +38,34 @@ proc eco_destroy_wire {net} {
     odb::dbWire_destroy $wire
     return 1
 }
+proc eco_touch_net {touched_name net} {
+    upvar $touched_name touched
+    if {$net eq "NULL" || [$net isSpecial]} return
+    dict set touched [$net getName] $net
+}
 set touched [dict create]
 set changed 0
+set rewired 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [eco_cell_state $inst]
     if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} continue
     incr changed
+    if {[dict exists $::eco_before $name] && [lrange [dict get $::eco_before $name] 0 3] eq [lrange $now 0 3]} {
+        incr rewired
+        foreach old [lindex [dict get $::eco_before $name] 4] new [lindex $now 4] {
+            if {$old eq $new} continue
+            foreach pin [list $old $new] {
+                set net_name [string range $pin [expr {[string first = $pin] + 1}] end]
+                if {$net_name ne "-"} {
+                    eco_touch_net touched [$block findNet $net_name]
+                }
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+        eco_touch_net touched [$iterm getNet]
     }
 }
 set removed 0
@@ -57,7 +78,7 @@ set destroyed 0
 dict for {name net} $touched {
     incr destroyed [eco_destroy_wire $net]
 }
-utl::info FLW 991 "$::eco_name changed $changed cells and removed $removed; $destroyed of [dict size $touched] touched nets lost their wires."
+utl::info FLW 991 "$::eco_name changed $changed cells ($rewired in their connections alone) and removed $removed; $destroyed of [dict size $touched] touched nets lost their wires."
 if {$removed} {
     utl::error FLW 992 "$::eco_name removed cells, whose nets this script does not track."
 }

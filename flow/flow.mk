@@ -23,7 +23,7 @@ endif
 LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl clock_trunk.tcl cts_repair.tcl clock_fanout.tcl \
 	gate_repair.tcl grt_setup.tcl)
 FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl %/eco.tcl %/eco_rules.tcl %/eco_route.tcl %/eco_reroute.tcl \
-	$(LATE_HOOKS) \
+	%/useful_skew.tcl $(LATE_HOOKS) \
 	$(wildcard $(FLOW_SOURCES)/flow/views_*.tcl),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))
 
 $(FLOW_WORK)/settings.stamp: $(FLOW_SOURCES)/flow/config.mk
@@ -103,7 +103,7 @@ ECO_PARASITICS = $(FLOW_WORK)/pre-eco
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SCRIPTS = $(FLOW_SOURCES)/flow/eco.tcl $(FLOW_SOURCES)/flow/eco_rules.tcl $(FLOW_SOURCES)/flow/eco_route.tcl \
-	$(FLOW_SOURCES)/flow/eco_reroute.tcl \
+	$(FLOW_SOURCES)/flow/eco_reroute.tcl $(FLOW_SOURCES)/flow/useful_skew.tcl \
 	$(FLOW_SOURCES)/flow/gate_repair.tcl scripts/open_nets.py
 
 $(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
