@@ -432,6 +432,113 @@ revision's view read it passing too. The revision's hold margin at fast
 shrank to 0.16 ps. E19b's ECO scripts are main's since be0b7fa (with a
 comment changed since in flow/eco_rules.tcl).
 
+Probes on E19b: where the rounds' view and sign-off part
+---------------------------------------------------------
+
+Probes (OpenROAD sessions of their own in E19b's build, no routing, not
+committed) on E19b's base databases, slow corner, scan_en and test_mode held
+at 0 as sign-off's functional mode holds them:
+
+- E19b's final database on sign-off's SPEF: -0.222 ns, the worst path
+  from lane 2 coder 8's fill_q[4] to words_reserved[7] (as sign-off).
+- Round 2's database after legalization (6_0_eco2_grt.odb), read afresh
+  the way the round reads its input (placement estimates, then round 1's
+  sign-off SPEF): the same path -0.111 ns, where the round's own view had
+  read every endpoint at +0.002 ns or better.
+- Round 2 repeated in one session, the parasitics read again at its end:
+  the path read +0.056 ns in the round's view and -0.111 ns after the
+  reading; the design's worst slack went from +0.050 to -0.481 ns (test_mode
+  free). The capture register's clock arrival moved by 0.052 ns with the
+  reading, on a clock net the round never changed: repair_timing estimates
+  again each net on a cell that it resizes, the clock net of a resized
+  register included, and the placement estimate then stands in for
+  sign-off's extraction of a routed net.
+- The same, sizing alone (``-sequence sizeup``) in passes with the
+  parasitics read again after each: -0.177, -0.066, +0.004 and +0.004 ns
+  (256, 47 and 10 cells resized, then none).
+- Clock arrivals of E19b's 39 failing endpoints: each was captured 0.13 to
+  0.36 ns earlier than its path was launched (the launching registers sit
+  behind a coder's clock gate and its two leaf levels); words_reserved,
+  force_target and fix_offset launched paths with 1.1 to 3.7 ns to spare,
+  room, over_budget, span_floor and span_floor_high with 0.06 to 0.49 ns.
+  Hold slack at fast into them: 0.28 to 0.77 ns.
+- A clock buffer ahead of one register's clock pin, on estimated wire:
+  sg13g2_buf_1 +0.100 ns, sg13g2_buf_2 +0.105 ns, sg13g2_buf_4 +0.127 ns,
+  sg13g2_dlygate4sd1_1 +0.212 ns at slow, clock-pin slew 34 to 45 ps.
+
+Trial E20: useful skew in both rounds (not taken)
+-------------------------------------------------
+
+Commit 861c18e (branch eco-e20): flow/useful_skew.tcl gives every register
+endpoint under 0.2 ns one sg13g2_buf_2 ahead of its clock pin per pass
+(four passes) where the register can lend the time (its launched paths keep
+0.2 ns after the step, hold at fast keeps 0.05 ns after 0.7 of the step, its
+clock stays no later than the design's latest register clock), in both base
+rounds before sizing; and the revision's setup guard sizes to a 0.05 ns
+margin. make signoff, eight threads, on a copy of E19b's base stages, next
+to run runN.
+
+- Round 1 added 614 clock buffers (its view still read the resizer's
+  estimates; it started from -1.990 ns), changed 2,075 cells; round 2
+  added 319 more and changed 781.
+- Base sign-off (timing read while it ran; the run was stopped after it):
+  -0.290 ns, lane 1's span_floor_high[4]; the worst endpoints were now the
+  registers that could not lend the time (span_floor, room, over_budget).
+  Worse than E19b; not taken.
+
+Trial E21: sizing in passes, parasitics read again
+--------------------------------------------------
+
+Commit f7bb17a (branch eco-e21): in each base round, setup is repaired by
+sizing alone in up to four passes, with placement estimates and sign-off's
+SPEF read again after each pass and after hold repair; the revision reads
+them again after each of two repair_design passes and each pass of its
+setup guard, which now sizes to a 0.05 ns margin. make signoff, eight
+threads, extra decks off in the trial's copy of the configurations, on a
+copy of E19b's base stages.
+
+- Round 1: -0.760, -0.531, -0.535 ns after its passes (339, 141, 36 cells
+  resized), +0.036 ns after the failing-path rule (11 drivers buffered);
+  1,314 cells changed, 4,737 nets routed again.
+- Round 2 started at -0.705 ns (sign-off's extraction of round 1's result)
+  and read -0.063, +0.014, +0.034, +0.034 ns; 101 cells changed, 1,536 nets
+  routed again.
+- Base sign-off: -0.114 ns (two failing paths in the report), lane 1's
+  coder 14 fill_q[4] to words_reserved[8]. Round 2's database read afresh
+  gave +0.034 ns worst and +0.041 ns on that path, so the round's view and
+  a fresh reading now agree; the 0.155 ns to sign-off are small increases
+  on many stages (0.01 to 0.05 ns each) of nets the round routed again.
+- The re-reading prints STA-1651 and STA-1655 warnings (about 1,000 a
+  round): a net split by a buffer keeps the name of its extraction, whose
+  pins on the far side of the buffer no longer belong to it; the driver's
+  part then carries the old route's wire, which errs towards slow.
+- The run was stopped during the revision's sign-off.
+
+Trial E22: useful skew in the last round, changed pins rerouted alone
+--------------------------------------------------------------------
+
+Commit eaddc0a (branch eco-e22) adds to E21: useful skew
+(flow/useful_skew.tcl) in the last base round only, after sizing, for what
+sizing leaves under 0.2 ns, the gap E21 measured; then one more sizing
+pass. And flow/eco_route.tcl no longer reroutes every net of a cell whose
+master, place and orientation are unchanged: such a cell gives up only the
+nets its changed pins left and joined. Round 2 alone was run by hand on
+E21's round-1 result and parasitics (flow variant e22 in E21's build), then
+``signoff run --only parasitics,timing -D variant=e22``.
+
+- Round 2: passes as E21's (+0.034 ns); useful skew: 78 then 17 clock
+  buffers (86, 24, 7 endpoints under 0.2 ns; 8, 7, 7 registers could not
+  lend the time); +0.106 ns after it; 276 cells changed (104 in their
+  connections alone), 213 of 335 touched nets routed again (E21: 1,536).
+- Sign-off, parasitics and timing: every timing item passes; setup +0.051
+  ns at slow (lane 1's coder 14 fill_q[4] to words_reserved[6]), hold
+  +0.026 ns (fast), +0.079 ns (slow). The slack check failed only on the
+  pending row cowbird_enc:slack, under which nothing failed.
+- Not run on E22: DRC, LVS, the rest of sign-off, the own checks (clock
+  insertion and skew with the new buffers among them) and the revision.
+  E21's round 1 did not yet reroute changed pins alone; a whole run of the
+  merged flow (742d54e) runs round 1 that way too.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 

@@ -216,6 +216,18 @@ E19b                   ba0bd5b     3      whole sign-off   -0.22     -3.9      +
                                                                                                                    base OPEN on slack alone; revision
                                                                                                                    -0.007 ns, 2 slew misses; runM's base
                                                                                                                    stages copied (eco-rounds.rst)
+runN                   938b91f     3      ECO (stopped)    n/a       n/a       n/a     0         60,539 synth      make signoff from a clean clone; stopped
+                                                                                                                   in its sign-off for the trials; its base
+                                                                                                                   stages serve runN2 (eco-rounds.rst)
+E20                    861c18e     3      base timing      -0.29     n/a       n/a     0         60,539 synth      useful skew in both rounds, 933 clock
+                                                                                                                   buffers; not taken; figure read from the
+                                                                                                                   running sign-off (eco-rounds.rst)
+E21                    f7bb17a     3      base sign-off    -0.11     n/a       n/a     0         60,539 synth      sizing in passes with the parasitics read
+                                                                                                                   again; stopped in the revision (eco-rounds.rst)
+E22                    eaddc0a     3      base timing      +0.05     0         +0.03   0         60,539 synth      E21 plus useful skew in the last round (95
+                                                                                                                   clock buffers) and changed pins rerouted
+                                                                                                                   alone; round 2 on E21's round 1;
+                                                                                                                   parasitics and timing only (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
