@@ -864,6 +864,16 @@ builder's tree, most of it on leaf wires that the estimate takes as Metal4.
 The trial's 2.40 ns and 0.45 ns leave 0.30 ns of insertion and 0.15 ns of
 skew for that. The routed figures are in the run records.
 
+The last round of the post-route ECO stage may lend a register time from
+the paths it launches: where sizing leaves a setup path under 0.2 ns and
+the capturing register launches its own paths with that much to spare, one
+sg13g2_buf_2 at a time (about 0.1 ns at slow) goes ahead of its clock pin,
+never past the latest register clock of the design, so that insertion and
+skew stay as the tree left them (flow/useful_skew.tcl). The interleaver's
+registers are clocked 0.13 to 0.36 ns earlier than the coders' fill
+registers behind their clock gates, which launch its longest paths
+(runs/eco-rounds.rst, trials E20 to E22).
+
 RTL freeze
 ----------
 
