@@ -95,6 +95,9 @@ foreach inst [$block getInsts] {
 # repair_design, whose new nets have no extraction yet.
 set repair_start [clock seconds]
 buffer_sram_inputs $revision_prefix
+# Delay cells serve hold repair alone (flow/eco.tcl, the same rule).
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set_dont_use $delay_cells
 if {$revision_round >= 2} {
     set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
@@ -110,6 +113,7 @@ if {$revision_round >= 2} {
 buffer_detoured_drivers $revision_prefix
 revision_report "After the detour rule"
 set hold_margin 0.03
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEFT HOLD ENDPOINTS
@@ -135,6 +139,9 @@ for {set round 0} {$round < 4} {incr round} {
     }
     utl::info FLW 974 "Round [expr {$round + 1}]: a delay cell at each of [llength $pins] endpoints left by hold repair."
 }
+
+# Sizing below may not turn a cell into a delay cell either.
+set_dont_use $delay_cells
 
 # SETUP GUARD
 # The revision keeps the base's setup slack, or zero where the base meets it.

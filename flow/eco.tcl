@@ -185,6 +185,13 @@ utl::info FLW 955 "$sram_buffers SRAM outputs buffered."
 
 buffer_sram_inputs $eco_prefix
 set repair_start [clock seconds]
+# Delay cells serve hold repair alone, which names them hold<N>
+# (scripts/hold_buffers.tcl counts them by that name). Run runN2's last
+# round sized the fanout buffer fanout9302 into an sg13g2_dlygate4sd2_1 in
+# its slew or setup repair, and the own check failed on its name; they stay
+# out of every repair ahead of hold repair.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set_dont_use $delay_cells
 # Buffers that repair_design adds in the last round are sized on nets that
 # have no extraction yet (EST-0027): in trial E15 it put an sg13g2_buf_1 on
 # 180 fF of new route (wire11299, 1.28 ns at slow). The last round leaves the
@@ -257,6 +264,7 @@ unset_case_analysis [get_ports scan_en]
 # routes in place crashed in GlobalRouter::removeNet (run grt-repair4).
 set ::gate_repair_estimate none
 source [file join [file dirname [info script]] gate_repair.tcl]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 utl::info FLW 963 "ECO repair took [expr {[clock seconds] - $repair_start}] s."
 eco_read_parasitics
