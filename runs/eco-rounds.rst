@@ -539,6 +539,52 @@ E21's round-1 result and parasitics (flow variant e22 in E21's build), then
   E21's round 1 did not yet reroute changed pins alone; a whole run of the
   merged flow (742d54e) runs round 1 that way too.
 
+Run runN2: the merged flow in a whole make signoff
+-------------------------------------------------
+
+Run runN was ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, HOME empty,
+in a clean clone of 938b91f; it built every stage to the routed base
+database and ran into its sign-offs with E19b's ECO scripts, and was
+stopped there for the trials above. Run runN2 is the same clone moved to
+065a88e (E21 and E22 merged, the base's slack row removed from
+signoff/pending) and the same command, from about 02:40 to 05:15 UTC; make
+ran everything from the ECO stage on. Base round 1 repeated E21's round 1
+in its repair (1,314 cells changed) and routed 1,763 nets again (E21:
+4,737), since cells changed in their connections alone now give up only
+those nets. Round 2: sizing passes to +0.036 ns, 99 useful-skew buffers
+(78, 20, 1), +0.097 ns in its view; 295 cells changed (114 in their
+connections alone), 216 nets routed again.
+
+- Base sign-off: ``SIGNOFF PASS``, 28 checks, DRC with the extra decks
+  (72 minutes). Setup +0.096 ns at slow (lane 1's force_valid to
+  coder_select[29]), hold +0.032 ns at fast.
+- Base own checks: the hold-buffer check's naming item failed: the
+  round-2 repair had turned the fanout buffer fanout9302 into an
+  sg13g2_dlygate4sd2_1 (1 of 599 delay cells not named hold<N>); hold
+  area 0.84% passes. Clock insertion 2.598 ns, skew 0.504 ns over both
+  clocks (E19b: 2.543 and 0.449 ns).
+- Revision: setup +0.071 ns, hold +0.011 ns at fast with 60 ps; 22 slew
+  pins at slow (11 nets, worst 1.340 ns), each a driver's net into a
+  round-2 detour buffer (eco2_slew*) that legalization left far from its
+  driver (eco2_slew612262 178 um from _07006_). The slack check failed
+  only on the pending row cowbird_enc_eco:slack, under which nothing
+  failed.
+
+Worst paths of every mode and corner: runs/runN2-base-timing.txt,
+runs/runN2-revision-timing.txt.
+
+Trial E23: delay cells out of the repairs ahead of hold repair
+--------------------------------------------------------------
+
+Commit 18d4135 sets every sg13g2_dlygate cell dont_use in both ECO stages
+from their first repair until hold repair (and again for the revision's
+setup guard). ``make eco THREADS=8`` in a worktree whose build/ held E21's
+copy of the base stages, then ``signoff run --only parasitics,timing -D
+variant=eco`` and scripts/hold_buffers.tcl on its result: round 1 and round
+2 changed the same numbers of cells as runN2's; setup +0.096 ns, hold
++0.032 ns (as runN2); naming passes (0 of 598 delay cells unnamed), hold
+area 0.84%. The revision was not run on it.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 

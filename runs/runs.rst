@@ -228,6 +228,13 @@ E22                    eaddc0a     3      base timing      +0.05     0         +
                                                                                                                    clock buffers) and changed pins rerouted
                                                                                                                    alone; round 2 on E21's round 1;
                                                                                                                    parasitics and timing only (eco-rounds.rst)
+runN2                  065a88e     3      whole sign-off   +0.10     0         +0.03   0         60,539 synth      runN's clone moved to 065a88e, make from
+                                                                                                                   the ECO stage on: base SIGNOFF PASS, own
+                                                                                                                   naming check fails; revision +0.071 ns, 22
+                                                                                                                   slew misses (eco-rounds.rst)
+E23                    18d4135     3      base timing      +0.10     0         +0.03   0         60,539 synth      delay cells out of the ECO repairs: naming
+                                                                                                                   check passes; parasitics and timing only
+                                                                                                                   (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
@@ -235,7 +242,7 @@ parasitics (slow corner), all from runH's placed database, and R1 the same
 from its own placement; E9 and E9b give the setup on the flow's own
 extraction of the ECO stage's result (their row's hold column is not read);
 run runH gives
-sign-off's figures after the post-route ECO stage, as do runJ, runK, runL, runM, E17, E19 and E19b (runK's
+sign-off's figures after the post-route ECO stage, as do runJ, runK, runL, runM, E17, E19, E19b, E21 and runN2 (runK's
 from the command's verdict lines, read while it ran: the machine was shut
 down before its reports were copied; its base sign-off read 26 passed,
 open slack and electrical, 15 of 19 electrical items passed); E16's WNS is
