@@ -8,6 +8,35 @@
 # (DPL-0033).
 set block [ord::get_db_block]
 set locked {}
+# Buffers that the rules put into openings beside their drivers
+# (flow/eco_rules.tcl, OPENINGS) are locked too where they are. One that
+# repair has resized since gets a new opening for its present master first,
+# before the other cells are locked, so that they can still be shifted, or
+# goes back to the master it was placed with, whose opening it still holds.
+if {[info exists ::eco_beside]} {
+    set reopened 0
+    dict for {name record} $::eco_beside {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $record x y master
+        if {[[$inst getMaster] getName] ne $master} {
+            set opening [eco_find_opening $x $y [list [[$inst getMaster] getName]] 40 $inst]
+            if {[llength $opening]} {
+                eco_take_opening $inst $opening
+                incr reopened
+            } else {
+                # its own opening still takes the master it was placed with
+                utl::warn FLW 962 "$name ([[$inst getMaster] getName]) finds no opening beside its driver and goes back to $master."
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    utl::info FLW 963 "[dict size $::eco_beside] buffers in openings beside their drivers, $reopened given new ones."
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::eco_before $name]} continue

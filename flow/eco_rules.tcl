@@ -72,6 +72,199 @@ proc buffer_sram_inputs {prefix} {
     utl::info FLW 989 "$count SRAM inputs buffered."
 }
 
+# OPENINGS BESIDE A DRIVER
+# The rules below put a buffer beside a driver, where the legalizer found no
+# room:
+# the interleavers' rows are packed to about 92%, their free sites lie in
+# gaps of at most 1.5 um within 80 um of lane 0's gate _06414_, and no gap
+# there takes an sg13g2_buf_8 (6.24 um). In run runN2 the legalizer set the
+# revision's last detour buffers 131 to 190 um from their drivers, whose
+# nets then read up to 1.340 ns at slow against the revision's 0.8 ns, and
+# the base's own buffers 80 to 250 um away. Each such buffer is therefore
+# placed by these procedures before the legalizer runs: in the seven rows
+# around the driver, within 40 um of it, a stretch between cells that stay
+# is opened by shifting its other cells sideways, each by the least that
+# makes room, and the buffer goes into the opening nearest the driver. Cells
+# on a clock net (registers, clock gates and the tree), blocks, and cells
+# that are not PLACED on their row's site grid stay where they are. The
+# strongest of the given masters that finds an opening is used. On run
+# runN2's first revision round, four such buffers found openings 2.4 to
+# 19.2 um from their drivers with one or two cells shifted by at most
+# 1.44 um each, in sg13g2_buf_2 (trial E24's probe, placement legal).
+# The legalizer (flow/eco_route.tcl) keeps them where they are.
+proc eco_cell_on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+# The openings a row offers a cell of the given width within [lo, hi]: each
+# is {cost x moves row}, moves a list of {inst new_x}, cost the distance
+# from (x, y) in dbu.
+proc eco_row_openings {row occupants x y lo hi width} {
+    set rbox [$row getBBox]
+    set ry [$rbox yMin]
+    set site [[$row getSite] getWidth]
+    set rx0 [$rbox xMin]
+    set rx1 [$rbox xMax]
+    set dy [expr {abs(([$rbox yMin] + [$rbox yMax]) / 2 - $y)}]
+    set up [expr {$rx0 + ((max($lo, $rx0) - $rx0 + $site - 1) / $site) * $site}]
+    set down [expr {$rx0 + ((min($hi, $rx1) - $rx0) / $site) * $site}]
+    # segments between cells that stay
+    set segments {}
+    set start $up
+    set cells {}
+    foreach item [lsort -integer -index 0 $occupants] {
+        lassign $item a b other
+        set box [$other getBBox]
+        if {[$box yMax] <= $ry || [$box yMin] >= [$rbox yMax]} continue
+        set movable [expr {$a >= $lo && $b <= $hi && ![[$other getMaster] isBlock] \
+            && [$other getPlacementStatus] eq "PLACED" && [$box yMin] == $ry \
+            && ($a - $rx0) % $site == 0 && ![eco_cell_on_clock $other]}]
+        if {$movable} {
+            lappend cells [list $a $b $other]
+            continue
+        }
+        set end [expr {$rx0 + ((min($a, $rx1) - $rx0) / $site) * $site}]
+        if {$end > $start} { lappend segments [list $start $end $cells] }
+        set start [expr {max($start, $rx0 + ((max($b, $rx0) - $rx0 + $site - 1) / $site) * $site)}]
+        set cells {}
+    }
+    if {$down > $start} { lappend segments [list $start $down $cells] }
+    set openings {}
+    foreach segment $segments {
+        lassign $segment s e cells
+        set n [llength $cells]
+        set gaps {}
+        set previous $s
+        foreach cell $cells {
+            lassign $cell a b
+            lappend gaps [expr {$a - $previous}]
+            set previous $b
+        }
+        lappend gaps [expr {$e - $previous}]
+        set total 0
+        foreach g $gaps { incr total $g }
+        if {$total < $width} continue
+        for {set k 0} {$k <= $n} {incr k} {
+            set need [expr {$width - [lindex $gaps $k]}]
+            set slack_left 0
+            for {set j 0} {$j < $k} {incr j} { incr slack_left [lindex $gaps $j] }
+            set slack_right [expr {$total - $slack_left - [lindex $gaps $k]}]
+            set moves {}
+            set gap_start [expr {$k > 0 ? [lindex $cells [expr {$k - 1}] 1] : $s}]
+            set gap_end [expr {$k < $n ? [lindex $cells $k 0] : $e}]
+            if {$need > 0} {
+                if {$slack_left + $slack_right < $need} continue
+                set shift_right [expr {min($need, $slack_right)}]
+                set shift_left [expr {$need - $shift_right}]
+                set shift $shift_right
+                for {set j $k} {$j < $n && $shift > 0} {incr j} {
+                    lassign [lindex $cells $j] a b other
+                    lappend moves [list $other [expr {$a + $shift}]]
+                    if {$j == $k} { set gap_end [expr {$a + $shift}] }
+                    set shift [expr {max(0, $shift - [lindex $gaps [expr {$j + 1}]])}]
+                }
+                set shift $shift_left
+                for {set j [expr {$k - 1}]} {$j >= 0 && $shift > 0} {incr j -1} {
+                    lassign [lindex $cells $j] a b other
+                    lappend moves [list $other [expr {$a - $shift}]]
+                    if {$j == $k - 1} { set gap_start [expr {$b - $shift}] }
+                    set shift [expr {max(0, $shift - [lindex $gaps $j])}]
+                }
+            }
+            # the cell's place in the opening nearest x
+            set want [expr {$rx0 + (($x - $width / 2 - $rx0) / $site) * $site}]
+            set place [expr {min(max($want, $gap_start), $gap_end - $width)}]
+            set cost [expr {abs($place + $width / 2 - $x) + $dy}]
+            lappend openings [list $cost $place $moves $row]
+        }
+    }
+    return $openings
+}
+# The best opening for one of the masters, strongest first: {master place
+# row moves}, or an empty list when none lies within the limit. A cell given
+# as exclude is not counted as an occupant (the cell being placed again).
+proc eco_find_opening {x y masters {limit_um 40} {exclude ""}} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set lo [expr {$x - $limit}]
+    set hi [expr {$x + $limit}]
+    set rows {}
+    set row_height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} continue
+        if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > 3 * [$box dy]} continue
+        lappend rows $row
+        set row_height [$box dy]
+    }
+    set occupants {}
+    foreach other [$block getInsts] {
+        if {$other eq $exclude} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= $lo || [$box xMin] >= $hi} continue
+        if {[$box yMax] < $y - 4 * $row_height || [$box yMin] > $y + 4 * $row_height} continue
+        lappend occupants [list [$box xMin] [$box xMax] $other]
+    }
+    foreach name $masters {
+        set master [[ord::get_db] findMaster $name]
+        set best {}
+        foreach row $rows {
+            foreach opening [eco_row_openings $row $occupants $x $y $lo $hi [$master getWidth]] {
+                if {[lindex $opening 0] > $limit} continue
+                if {![llength $best] || [lindex $opening 0] < [lindex $best 0] \
+                    || ([lindex $opening 0] == [lindex $best 0] && [llength [lindex $opening 2]] < [llength [lindex $best 2]])} {
+                    set best $opening
+                }
+            }
+        }
+        if {[llength $best]} {
+            lassign $best cost place moves row
+            return [list $name $place $row $moves]
+        }
+    }
+    return {}
+}
+# Shifts the cells of an opening and puts the cell into it.
+proc eco_take_opening {inst opening} {
+    lassign $opening name place row moves
+    set ry [[$row getBBox] yMin]
+    foreach move $moves {
+        lassign $move other new_x
+        $other setLocation $new_x $ry
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place $ry
+    $inst setPlacementStatus PLACED
+    return [llength $moves]
+}
+# A new buffer on a net, put beside the driver's centre (x, y) in dbu, of the
+# strongest of the masters that finds an opening; the legalizer places it
+# when none does. It is recorded in ::eco_beside for flow/eco_route.tcl.
+proc eco_buffer_beside {sta_net x y masters buffer_name net_name} {
+    if {![info exists ::eco_beside]} {
+        set ::eco_beside [dict create]
+    }
+    set opening [eco_find_opening $x $y $masters]
+    set master [expr {[llength $opening] ? [lindex $opening 0] : [lindex $masters 0]}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net $sta_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer_name -net_name $net_name]]
+    if {![llength $opening]} {
+        utl::warn FLW 960 [format "No opening within 40 um of (%.2f, %.2f) for %s; the legalizer places it." \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$buffer getName]]
+        return $buffer
+    }
+    set shifted [eco_take_opening $buffer $opening]
+    set box [$buffer getBBox]
+    dict set ::eco_beside [$buffer getName] [list $x $y $master]
+    utl::info FLW 961 [format "%s (%s) placed %.1f um from its driver, %d cells shifted." [$buffer getName] $master \
+        [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1000.0}] $shifted]
+    return $buffer
+}
+
 # DRIVERS OF DETOURED NETS
 # repair_design plans its sizes and buffers on each net's Steiner tree, so a
 # net whose route detours keeps its slew: in run runI lane 0's interleaver
@@ -80,8 +273,11 @@ proc buffer_sram_inputs {prefix} {
 # 1.2 ns, after both rounds' repair (trial E10). The pins still over their
 # limit after repair_design are read from the timer on sign-off's
 # extraction; each net with such a pin gets a buffer beside its driver that
-# drives the whole net, and a driver that is a buffer already is made the
-# kit's strongest. The report is parsed line by line, and a line that is not
+# drives the whole net (OPENINGS above: an sg13g2_buf_4, or an sg13g2_buf_2
+# where only that finds an opening; the kit's slow Liberty gives the
+# sg13g2_buf_2 0.69 ns of rise transition into 216 fF at 0.097 ns of input
+# slew, the sg13g2_nand4_1 1.17 ns of fall into 65 fF), and a driver that is
+# a buffer already is made the kit's strongest. The report is parsed line by line, and a line that is not
 # understood stops the stage.
 proc slew_violators {} {
     sta::redirect_string_begin
@@ -141,9 +337,8 @@ proc buffer_detoured_drivers {prefix} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         incr buffered
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${prefix}_slew$buffered -net_name ${prefix}_slew_net$buffered
+        eco_buffer_beside $sta_net $x $y {sg13g2_buf_4 sg13g2_buf_2} \
+            ${prefix}_slew$buffered ${prefix}_slew_net$buffered
         utl::info FLW 965 "Slew: $net_name gets a buffer beside its driver [$inst getName] ($master)."
     }
     utl::info FLW 966 "Slew: $buffered nets buffered at their driver, $resized buffers made the strongest."
@@ -157,7 +352,8 @@ proc buffer_detoured_drivers {prefix} {
 # drove 50 fF in 0.66 ns and an sg13g2_a22oi_1 47 fF in 0.47 ns. In each
 # round each gate on a failing path (not a buffer, not on a clock net) with
 # no larger size of its function and over 25 fF of load (50 fF from a drive
-# of 2) on sign-off's extraction gets a buffer beside it that takes its whole
+# of 2) on sign-off's extraction gets a buffer beside it (OPENINGS above)
+# that takes its whole
 # load; the caller then runs repair_timing again, which sizes. Since the
 # rounds load placement estimates under sign-off's SPEF (flow/eco.tcl), the
 # driver's net and the buffer's are estimated; before that the timer read
@@ -206,9 +402,8 @@ proc buffer_failing_path_drivers {prefix {slack_max 0}} {
             dict set split_nets [get_full_name $net] 1
             incr split_buffers
             incr ::eco_split_count
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${prefix}_split$::eco_split_count -net_name ${prefix}_split_net$::eco_split_count
+            eco_buffer_beside $net $x $y {sg13g2_buf_4 sg13g2_buf_2} \
+                ${prefix}_split$::eco_split_count ${prefix}_split_net$::eco_split_count
             utl::info FLW 967 [format "Failing path: %s (%s, %.1f fF) gets a buffer beside it." \
                 [get_full_name $inst] [get_name $cell] [expr {$load * 1e15}]]
         }
