@@ -110,7 +110,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 if {$revision_round >= 2} {
     unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
-buffer_detoured_drivers $revision_prefix
+# A buffer made stronger leaves the estimator with a pending change, which
+# stops the next repair (EST-0104); the parasitics are then read again.
+if {[buffer_detoured_drivers $revision_prefix]} {
+    revision_read_parasitics
+}
 revision_report "After the detour rule"
 set hold_margin 0.03
 unset_dont_use $delay_cells

@@ -203,7 +203,11 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {$eco_round >= 2} {
     unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 }
-buffer_detoured_drivers $eco_prefix
+# A buffer made stronger leaves the estimator with a pending change, which
+# stops the next repair (EST-0104); the parasitics are then read again.
+if {[buffer_detoured_drivers $eco_prefix]} {
+    eco_read_parasitics
+}
 eco_report "After the detour rule"
 
 # Setup is repaired with scan_en held at 0, as sign-off's functional mode

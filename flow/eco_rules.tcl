@@ -277,8 +277,8 @@ proc eco_buffer_beside {sta_net x y masters buffer_name net_name} {
 # where only that finds an opening; the kit's slow Liberty gives the
 # sg13g2_buf_2 0.69 ns of rise transition into 216 fF at 0.097 ns of input
 # slew, the sg13g2_nand4_1 1.17 ns of fall into 65 fF), and a driver that is
-# a buffer already is made the kit's strongest. The report is parsed line by line, and a line that is not
-# understood stops the stage.
+# a buffer already is made the kit's strongest that finds room. The report
+# is parsed line by line, and a line that is not understood stops the stage.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -format end
@@ -299,7 +299,7 @@ proc slew_violators {} {
 proc buffer_detoured_drivers {prefix} {
     set buffered 0
     set resized 0
-    set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+    set swaps {}
     set nets [dict create]
     foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
@@ -327,9 +327,7 @@ proc buffer_detoured_drivers {prefix} {
         set master [[$inst getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             if {$master ne "sg13g2_buf_16"} {
-                $inst swapMaster $strongest
-                incr resized
-                utl::info FLW 965 "Slew: [$inst getName] $master made sg13g2_buf_16 for $net_name."
+                lappend swaps [list $inst $master $net_name]
             }
             continue
         }
@@ -341,7 +339,33 @@ proc buffer_detoured_drivers {prefix} {
             ${prefix}_slew$buffered ${prefix}_slew_net$buffered
         utl::info FLW 965 "Slew: $net_name gets a buffer beside its driver [$inst getName] ($master)."
     }
-    utl::info FLW 966 "Slew: $buffered nets buffered at their driver, $resized buffers made the strongest."
+    # A buffer that drives such a net is made the strongest that finds an
+    # opening where it stands (OPENINGS above), after every insertion: the
+    # estimator counts a master swapped through the database as a pending
+    # change, and the next insert_buffer then stops with EST-0104 (trial
+    # E24's second revision round). The caller reads the parasitics again
+    # when this returns a count above zero.
+    foreach swap $swaps {
+        lassign $swap inst master net_name
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set opening [eco_find_opening $x $y {sg13g2_buf_16 sg13g2_buf_8} 40 $inst]
+        if {![llength $opening] || [lindex $opening 0] eq $master} {
+            utl::info FLW 965 "Slew: [$inst getName] ($master) drives $net_name and finds no opening for a larger size."
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $opening 0]]
+        eco_take_opening $inst $opening
+        if {![info exists ::eco_beside]} {
+            set ::eco_beside [dict create]
+        }
+        dict set ::eco_beside [$inst getName] [list $x $y [lindex $opening 0]]
+        incr resized
+        utl::info FLW 965 "Slew: [$inst getName] $master made [lindex $opening 0] for $net_name."
+    }
+    utl::info FLW 966 "Slew: $buffered nets buffered at their driver, $resized buffers made stronger."
+    return $resized
 }
 
 # DRIVERS ON FAILING PATHS
