@@ -585,6 +585,60 @@ variant=eco`` and scripts/hold_buffers.tcl on its result: round 1 and round
 +0.032 ns (as runN2); naming passes (0 of 598 delay cells unnamed), hold
 area 0.84%. The revision was not run on it.
 
+Trial E24: rule buffers in openings beside their drivers
+--------------------------------------------------------
+
+Cause of runN2's revision misses, read on its databases (OpenROAD sessions
+of their own, no routing): the revision's round-2 detour buffers stood 105
+to 190 um from their drivers, and the base's and round 1's up to 249 um. The interleavers' rows hold about 92% cells: within 10, 20, 40 and
+80 um of lane 0's gate _06414_, 7.2, 7.6, 7.9 and 9.2% of the row length is
+free, in gaps of at most 1.44 um within 20 um and 3.36 um within 80 um, so
+no gap nearby takes an sg13g2_buf_8 (6.24 um). With every other cell
+locked the legalizer has to go that far. A probe put an sg13g2_buf_8 at
+four such drivers and legalized it: 161 to 191 um with every cell locked,
+one of four brought close with the unchanged cells within 8 um unlocked,
+two with 15 um; an sg13g2_buf_4 went 152 to 191 um.
+
+Branch eco-e24 (5cf5fb3, 4bab30b; merged as bd02a63): flow/eco_rules.tcl,
+OPENINGS. The detour rule and the failing-path rule put their buffer into
+an opening that the procedure makes in one of the seven rows around the
+driver, within 40 um: between cells that stay (anything on a clock net,
+blocks, cells off their row's site grid), it shifts the other cells of a
+stretch sideways by the least that makes room. The strongest of
+sg13g2_buf_4 and sg13g2_buf_2 that finds an opening is used (the detour
+rule used an sg13g2_buf_8 before). flow/eco_route.tcl locks these buffers
+for the legalizer, and gives one that repair has resized since a new
+opening or its old master back. The detour rule now makes a buffer driver
+stronger only into an opening, and only after all its insertions: the
+first run stopped in round 2 with EST-0104, since a master swapped through
+the database leaves the estimator a pending change that the next
+insert_buffer refuses; the caller reads the parasitics again after a swap.
+
+The revision's two rounds were run by hand on runN2's base database and
+its sign-off parasitics (flow variants revision1 and revision in the
+trial's build, NUM_CORES=6), then ``signoff run
+signoff/cowbird_enc_eco.toml --only parasitics,timing,electrical`` and
+scripts/eco_targets.tcl:
+
+- Round 1: 238 detour buffers, all in openings (225 sg13g2_buf_4, 13
+  sg13g2_buf_2), 0.0 to 37.4 um from their drivers' centres (median 1.2
+  um), 470 cells shifted in all, at most 8 for one buffer; 3,114 cells
+  changed (runN2: 2,856), 3,981 nets routed again (2,737).
+- Round 2: 148 slew misses in its view at the start (runN2: 93), 7 detour
+  buffers (sg13g2_buf_4, at most 5.7 um away), one buffer made
+  sg13g2_buf_16 and one left as it was (no opening for a larger size), 2
+  misses left in its view; 179 cells changed, 323 nets routed again.
+- Sign-off: electrical 20 of 20 items pass at 0.8 ns; its only failure was
+  the pending row cowbird_enc_eco:electrical, under which nothing failed
+  (removed in 2814b0e). Setup +0.114 ns at slow (runN2: +0.071), hold
+  +0.011 ns at fast with 60 ps (as runN2).
+- Own targets: 851 added and 676 moved, 2.11% of the base's 72,515
+  instances (runN2: 1.48%); 923 resized; hold buffers 0.85% of cell area;
+  setup +0.114 ns (func) and +2.411 ns (shift). All pass.
+- Not run on E24: the base ECO stage with the new rules (it shares them),
+  DRC, LVS, equivalence and the rest of both sign-offs; they run in the
+  next whole run.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
