@@ -40,8 +40,11 @@ eco-constraints: $(REVISION_SDC)
 # its variant's 6_final.odb with no report or GDS, only so that sign-off can
 # extract it; round 2 (variant revision) is timed on that extraction, which
 # holds the wires of round 1's buffers, and the flow's final report and GDS
-# stages run on its result.
-$(REVISION1_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
+# stages run on its result. The base database is the ECO stage's last
+# output, its GDS: its 6_final.odb has no rule of its own, so that a
+# revision built alone (make eco-revision) in trial E25's copy of a build
+# started from a stale base database.
+$(REVISION1_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds $(REVISION_SCRIPTS) $(REVISION_SDC)
 	rm -rf $(REVISION1_RESULTS) $(REVISION1_PARASITICS)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=eco -j $(THREADS) --out $(REVISION1_PARASITICS)
 	$(REVISION1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
@@ -64,7 +67,9 @@ $(REVISION_RESULTS)/6_final.gds: $(REVISION1_RESULTS)/6_final.odb $(REVISION_SCR
 	$(REVISION_ORFS) do-6_report
 	$(REVISION_ORFS) do-gds
 
-eco-revision: $(REVISION_RESULTS)/6_final.gds
+# The base's stages come first, as make eco builds them.
+eco-revision: eco
+	$(MAKE) --no-print-directory $(REVISION_RESULTS)/6_final.gds
 
 # TOUCHED INSTANCES
 # The committed list is written from the two databases; check-eco-touched
