@@ -26,7 +26,7 @@ if {[info exists ::eco_beside]} {
                 incr reopened
             } else {
                 # its own opening still takes the master it was placed with
-                utl::warn FLW 962 "$name ([[$inst getMaster] getName]) finds no opening beside its driver and goes back to $master."
+                utl::warn FLW 933 "$name ([[$inst getMaster] getName]) finds no opening beside its driver and goes back to $master."
                 $inst swapMaster [[ord::get_db] findMaster $master]
             }
         }
@@ -35,7 +35,7 @@ if {[info exists ::eco_beside]} {
             lappend locked $inst
         }
     }
-    utl::info FLW 963 "[dict size $::eco_beside] buffers in openings beside their drivers, $reopened given new ones."
+    utl::info FLW 934 "[dict size $::eco_beside] buffers in openings beside their drivers, $reopened given new ones."
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]

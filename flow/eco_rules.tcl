@@ -74,23 +74,23 @@ proc buffer_sram_inputs {prefix} {
 
 # OPENINGS BESIDE A DRIVER
 # The rules below put a buffer beside a driver, where the legalizer found no
-# room:
-# the interleavers' rows are packed to about 92%, their free sites lie in
-# gaps of at most 1.5 um within 80 um of lane 0's gate _06414_, and no gap
-# there takes an sg13g2_buf_8 (6.24 um). In run runN2 the legalizer set the
-# revision's last detour buffers 131 to 190 um from their drivers, whose
-# nets then read up to 1.340 ns at slow against the revision's 0.8 ns, and
-# the base's own buffers 80 to 250 um away. Each such buffer is therefore
+# room: the interleavers' rows are packed to about 92%, their free sites lie
+# in gaps of at most 1.44 um within 20 um of lane 0's gate _06414_ and of at
+# most 3.36 um within 80 um, and no gap there takes an sg13g2_buf_8
+# (6.24 um). In run runN2 the legalizer set the revision's last detour
+# buffers 105 to 190 um from their drivers, whose nets then read up to
+# 1.340 ns at slow against the revision's 0.8 ns, and the base's and the
+# revision's first round's up to 249 um away. Each such buffer is therefore
 # placed by these procedures before the legalizer runs: in the seven rows
 # around the driver, within 40 um of it, a stretch between cells that stay
 # is opened by shifting its other cells sideways, each by the least that
 # makes room, and the buffer goes into the opening nearest the driver. Cells
 # on a clock net (registers, clock gates and the tree), blocks, and cells
 # that are not PLACED on their row's site grid stay where they are. The
-# strongest of the given masters that finds an opening is used. On run
-# runN2's first revision round, four such buffers found openings 2.4 to
-# 19.2 um from their drivers with one or two cells shifted by at most
-# 1.44 um each, in sg13g2_buf_2 (trial E24's probe, placement legal).
+# strongest of the given masters that finds an opening is used. In trial
+# E24 (runs/eco-rounds.rst) the revision's first round put 238 detour
+# buffers 0.0 to 37.4 um from their drivers' centres (median 1.2 um),
+# shifting 470 cells, and the revision passed sign-off's transition check.
 # The legalizer (flow/eco_route.tcl) keeps them where they are.
 proc eco_cell_on_clock {inst} {
     foreach iterm [$inst getITerms] {
@@ -253,14 +253,14 @@ proc eco_buffer_beside {sta_net x y masters buffer_name net_name} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name $buffer_name -net_name $net_name]]
     if {![llength $opening]} {
-        utl::warn FLW 960 [format "No opening within 40 um of (%.2f, %.2f) for %s; the legalizer places it." \
+        utl::warn FLW 931 [format "No opening within 40 um of (%.2f, %.2f) for %s; the legalizer places it." \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$buffer getName]]
         return $buffer
     }
     set shifted [eco_take_opening $buffer $opening]
     set box [$buffer getBBox]
     dict set ::eco_beside [$buffer getName] [list $x $y $master]
-    utl::info FLW 961 [format "%s (%s) placed %.1f um from its driver, %d cells shifted." [$buffer getName] $master \
+    utl::info FLW 932 [format "%s (%s) placed %.1f um from its driver, %d cells shifted." [$buffer getName] $master \
         [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1000.0}] $shifted]
     return $buffer
 }
