@@ -235,6 +235,11 @@ runN2                  065a88e     3      whole sign-off   +0.10     0         +
 E23                    18d4135     3      base timing      +0.10     0         +0.03   0         60,539 synth      delay cells out of the ECO repairs: naming
                                                                                                                    check passes; parasitics and timing only
                                                                                                                    (eco-rounds.rst)
+E24                    4bab30b     3      revision timing  +0.11     0         +0.01   0         60,539 synth      rule buffers in openings beside their
+                                                                                                                   drivers; the revision's two rounds on
+                                                                                                                   runN2's base: transition passes at 0.8 ns;
+                                                                                                                   parasitics, timing, electrical only; WNS and
+                                                                                                                   hold are the revision's (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
