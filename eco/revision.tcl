@@ -179,8 +179,12 @@ utl::info FLW 975 "Revision repair took [expr {[clock seconds] - $repair_start}]
 revision_report "After repair, before legalization"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
+# The last round also puts a new or resized cell that the legalizer moved
+# over 20 um back near where repair put it (flow/eco_route.tcl, FAR MOVES):
+# its nets get no later extraction and repair. The base's stage does not.
 set ::eco_before $before
 set ::eco_name [expr {$revision_round == 1 ? "revision" : "revision$revision_round"}]
 set ::eco_antenna_repair [expr {$revision_round != 1}]
+set ::eco_replace_far [expr {$revision_round != 1}]
 source [file join [file dirname [info script]] .. flow eco_route.tcl]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

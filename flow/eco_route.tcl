@@ -46,9 +46,54 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 set_placement_padding -global -left 0 -right 0
+# Where each cell that the legalizer may move stood before it.
+set unplaced [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict set unplaced [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+# FAR MOVES
+# In the revision's last round (::eco_replace_far), a new or resized cell
+# that the legalizer moved more than 20 um from where repair put it goes
+# into an opening within 40 um of that place instead (flow/eco_rules.tcl,
+# OPENINGS), with its own master. In trial E25 the last round's
+# repair_design put wire12208 (sg13g2_buf_4) on lane 0's interleaver net
+# _01525_ between _07001_ and _07006_, and the legalizer set it 160 um west
+# of its driver: 0.950 ns at slow against 0.8 ns, where the round's own view
+# had read no miss before legalization. The last round has no later
+# extraction to repair such a net.
+if {[info exists ::eco_replace_far] && $::eco_replace_far} {
+    set far 0
+    set placed_again 0
+    set far_limit [ord::microns_to_dbu 20]
+    dict for {name xy} $unplaced {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $xy x y
+        set box [$inst getBBox]
+        set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+        set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$dx + $dy <= $far_limit} continue
+        incr far
+        set opening [eco_find_opening $x $y [list [[$inst getMaster] getName]] 40 $inst]
+        if {![llength $opening]} {
+            utl::warn FLW 935 [format "%s (%s) stays %.1f um from where repair put it: no opening within 40 um." \
+                $name [[$inst getMaster] getName] [expr {($dx + $dy) / 1000.0}]]
+            continue
+        }
+        set shifted [eco_take_opening $inst $opening]
+        set box [$inst getBBox]
+        incr placed_again
+        utl::info FLW 936 [format "%s (%s), moved %.1f um by the legalizer, placed %.1f um from where repair put it, %d cells shifted." \
+            $name [[$inst getMaster] getName] [expr {($dx + $dy) / 1000.0}] \
+            [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1000.0}] $shifted]
+    }
+    utl::info FLW 937 "$far cells moved over 20 um by the legalizer, $placed_again of them placed again in openings."
 }
 utl::info FLW 990 "Placement violations [check_placement -verbose]."
 
