@@ -60,8 +60,10 @@ foreach inst $locked {
 # FAR MOVES
 # In the revision's last round (::eco_replace_far), a new or resized cell
 # that the legalizer moved more than 20 um from where repair put it goes
-# into an opening within 40 um of that place instead (flow/eco_rules.tcl,
-# OPENINGS), with its own master. In trial E25 the last round's
+# into an opening within 40 um of that place instead, or within 80 um where
+# none is nearer (flow/eco_rules.tcl, OPENINGS), with its own master; a
+# buffer may take a smaller buffer down to sg13g2_buf_2 (0.69 ns into
+# 216 fF at slow) where only that finds an opening. In trial E25 the last round's
 # repair_design put wire12208 (sg13g2_buf_4) on lane 0's interleaver net
 # _01525_ between _07001_ and _07006_, and the legalizer set it 160 um west
 # of its driver: 0.950 ns at slow against 0.8 ns, where the round's own view
@@ -80,17 +82,34 @@ if {[info exists ::eco_replace_far] && $::eco_replace_far} {
         set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
         if {$dx + $dy <= $far_limit} continue
         incr far
-        set opening [eco_find_opening $x $y [list [[$inst getMaster] getName]] 40 $inst]
+        # a buffer may take a smaller buffer's opening, down to sg13g2_buf_2
+        set master [[$inst getMaster] getName]
+        set masters [list $master]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive]} {
+            foreach smaller {8 4 2} {
+                if {$smaller < $drive} {
+                    lappend masters sg13g2_buf_$smaller
+                }
+            }
+        }
+        set opening {}
+        foreach limit {40 80} {
+            set opening [eco_find_opening $x $y $masters $limit $inst]
+            if {[llength $opening]} break
+        }
         if {![llength $opening]} {
-            utl::warn FLW 935 [format "%s (%s) stays %.1f um from where repair put it: no opening within 40 um." \
-                $name [[$inst getMaster] getName] [expr {($dx + $dy) / 1000.0}]]
+            utl::warn FLW 935 [format "%s (%s) stays %.1f um from where repair put it: no opening within 80 um." \
+                $name $master [expr {($dx + $dy) / 1000.0}]]
             continue
+        }
+        if {[lindex $opening 0] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $opening 0]]
         }
         set shifted [eco_take_opening $inst $opening]
         set box [$inst getBBox]
         incr placed_again
-        utl::info FLW 936 [format "%s (%s), moved %.1f um by the legalizer, placed %.1f um from where repair put it, %d cells shifted." \
-            $name [[$inst getMaster] getName] [expr {($dx + $dy) / 1000.0}] \
+        utl::info FLW 936 [format "%s (%s, was %s), moved %.1f um by the legalizer, placed %.1f um from where repair put it, %d cells shifted." \
+            $name [[$inst getMaster] getName] $master [expr {($dx + $dy) / 1000.0}] \
             [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1000.0}] $shifted]
     }
     utl::info FLW 937 "$far cells moved over 20 um by the legalizer, $placed_again of them placed again in openings."
