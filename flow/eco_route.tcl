@@ -61,7 +61,8 @@ foreach inst $locked {
 # In the revision's last round (::eco_replace_far), a new or resized cell
 # that the legalizer moved more than 20 um from where repair put it goes
 # into an opening within 40 um of that place instead, or within 80 um where
-# none is nearer (flow/eco_rules.tcl, OPENINGS), with its own master; a
+# none is nearer, in the rows within the same distance (10 or 20 rows
+# either way; flow/eco_rules.tcl, OPENINGS), with its own master; a
 # buffer may take a smaller buffer down to sg13g2_buf_2 (0.69 ns into
 # 216 fF at slow) where only that finds an opening. In trial E25 the last round's
 # repair_design put wire12208 (sg13g2_buf_4) on lane 0's interleaver net
@@ -94,7 +95,7 @@ if {[info exists ::eco_replace_far] && $::eco_replace_far} {
         }
         set opening {}
         foreach limit {40 80} {
-            set opening [eco_find_opening $x $y $masters $limit $inst]
+            set opening [eco_find_opening $x $y $masters $limit $inst [expr {$limit / 4}]]
             if {[llength $opening]} break
         }
         if {![llength $opening]} {

@@ -186,7 +186,9 @@ proc eco_row_openings {row occupants x y lo hi width} {
 # The best opening for one of the masters, strongest first: {master place
 # row moves}, or an empty list when none lies within the limit. A cell given
 # as exclude is not counted as an occupant (the cell being placed again).
-proc eco_find_opening {x y masters {limit_um 40} {exclude ""}} {
+# The rows searched are those within rows_around rows of y (three above and
+# three below unless set).
+proc eco_find_opening {x y masters {limit_um 40} {exclude ""} {rows_around 3}} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
     set lo [expr {$x - $limit}]
@@ -196,7 +198,7 @@ proc eco_find_opening {x y masters {limit_um 40} {exclude ""}} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {$x < [$box xMin] || $x >= [$box xMax]} continue
-        if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > 3 * [$box dy]} continue
+        if {abs(([$box yMin] + [$box yMax]) / 2 - $y) > $rows_around * [$box dy]} continue
         lappend rows $row
         set row_height [$box dy]
     }
@@ -205,7 +207,7 @@ proc eco_find_opening {x y masters {limit_um 40} {exclude ""}} {
         if {$other eq $exclude} continue
         set box [$other getBBox]
         if {[$box xMax] <= $lo || [$box xMin] >= $hi} continue
-        if {[$box yMax] < $y - 4 * $row_height || [$box yMin] > $y + 4 * $row_height} continue
+        if {[$box yMax] < $y - ($rows_around + 1) * $row_height || [$box yMin] > $y + ($rows_around + 1) * $row_height} continue
         lappend occupants [list [$box xMin] [$box xMax] $other]
     }
     foreach name $masters {
