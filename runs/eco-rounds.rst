@@ -639,6 +639,68 @@ scripts/eco_targets.tcl:
   DRC, LVS, equivalence and the rest of both sign-offs; they run in the
   next whole run.
 
+Trial E25 and run runQ: 2814b0e in a whole make signoff
+-------------------------------------------------------
+
+Run runQ was ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, HOME
+empty, in a clean clone of 2814b0e (E24's openings merged, signoff/pending
+empty). Its base stages, from synthesis to the routed database, equalled
+runN's and runP's byte for byte, so the flow repeats at eight threads.
+Trial E25 ran ``make eco`` and ``make eco-revision`` at 2814b0e in a copy of
+runN's build (the same base stages): its base ECO database and both
+revision databases equalled runQ's byte for byte, so E25's previews are
+runQ's design. E25's ``make eco-touched`` wrote the list that b2de894
+committed (2,184 instances: 815 added, 906 resized, 463 moved, against the
+base's 72,481 instances); runQ's clone was moved to b2de894, which changes
+only that list, before its own checks.
+
+- Base, E25 (``signoff run --only parasitics,timing,electrical,clocks``):
+  all four pass; setup +0.072 ns at slow (lane 2's coder 13 fill_q[2] to
+  words_reserved[11]), hold +0.033 ns at fast. Own clock check passes
+  (core_clk 2.094 to 2.589 ns, cfg_clk 2.359 ns, skew over both clocks
+  0.496 ns); hold buffers 585, 0.83% of cell area, no delay cell unnamed.
+- Base, runQ: every check that had ended when the machine was shut down
+  (about 2 h 20 min in, with the extra DRC decks still running) passed.
+- Revision, runQ: electrical failed, 17 of 19 items passing: 4 pins over
+  0.8 ns at slow, all on lane 0's interleaver, into two buffers that the
+  last round's repair_design had inserted and the legalizer had moved 164
+  and 182 um: _07001_/Y into wire12208/A 0.950 ns, and _07157_/Y into
+  wire12207/A 0.848 ns. The round's own view, before legalization, had
+  read neither. The other revision checks that had ended had passed.
+- The machine was shut down before runQ ended: its reports and its
+  signoff.csv were lost, and the figures above were read from its log and
+  from reports while it ran. Its DRC, LVS and the own checks of both
+  revisions did not end.
+
+Trial E26: far moves put back into openings
+-------------------------------------------
+
+Branch eco-e26 (c555336, 2b05098, 07fe0c5; merged as d561173). In the
+revision's last round only, flow/eco_route.tcl records where repair put
+each cell before the legalizer, and puts a new or resized cell that it
+moved over 20 um into an opening (flow/eco_rules.tcl, OPENINGS) within
+40 um of that place, else within 80 um; a buffer may take a smaller
+buffer's opening, down to sg13g2_buf_2. The base stage and the revision's
+first round are unchanged, so the base database stays runQ's.
+
+Each trial ran round 2 by hand on E25's round-1 database and its sign-off
+parasitics, then ``signoff run signoff/cowbird_enc_eco.toml --only
+parasitics,timing,electrical``:
+
+- E26 (own master, the three rows above and below, 40 um): wire12207 went
+  into an opening and its pins passed; wire12208 (sg13g2_buf_4) found
+  none and kept its miss; a new marginal miss appeared on lane 1, _357_/Y
+  at 0.808 ns. Not taken.
+- E26b (smaller buffers down to sg13g2_buf_2, 80 um): stopped before its
+  result, since its search still covered only three rows either way.
+- E26c (the rows within the opening's distance: 10 rows either way at
+  40 um, 20 at 80 um): a probe on E25's database had found sg13g2_buf_2
+  openings near where repair put wire12208. The trial was running when
+  the machine was shut down; its result was lost.
+
+E26c's rules are in the whole run that follows; no trial has read their
+result yet.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
