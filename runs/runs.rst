@@ -240,6 +240,18 @@ E24                    4bab30b     3      revision timing  +0.11     0         +
                                                                                                                    runN2's base: transition passes at 0.8 ns;
                                                                                                                    parasitics, timing, electrical only; WNS and
                                                                                                                    hold are the revision's (eco-rounds.rst)
+E25                    2814b0e     3      base timing      +0.07     0         +0.03   0         60,539 synth      make eco and eco-revision on runN's base
+                                                                                                                   stages: databases equal runQ's; base
+                                                                                                                   parasitics, timing, electrical, clocks
+                                                                                                                   pass; touched list (eco-rounds.rst)
+runQ                   2814b0e     3      sign-off (cut)   +0.07     0         +0.03   0         60,539 synth      clean clone, make signoff, cut off in DRC
+                                                                                                                   by the machine: base checks so far pass;
+                                                                                                                   revision electrical 4 pins, 0.950 ns;
+                                                                                                                   WNS, hold are E25's (eco-rounds.rst)
+E26                    c555336     3      revision timing  n/a       n/a       n/a     0         60,539 synth      far moves, round 2 on E25's round 1:
+                                                                                                                   wire12207 mended, wire12208 no opening,
+                                                                                                                   new miss 0.808 ns; E26b stopped, E26c
+                                                                                                                   lost with the machine (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
