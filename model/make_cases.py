@@ -96,39 +96,45 @@ def mixed_case():
     rng = random.Random(2202)
     segments = []
 
+    # Reservations at entries 3 to 6 of the fill test of the m = 1 coders. They come first, so
+    # that the three copies of each go to lanes 0, 1 and 2 in turn.
+    for words, last_plane in one_free_bit_segments():
+        for _ in range(3):
+            segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, last_plane))
+
     # all zero, some with the sign bit set
     signs = [1 if q % 37 == 0 else 0 for q in range(model.COEFFICIENTS)]
     words = model.join_coefficients([0] * model.COEFFICIENTS, signs)
-    segments.append(Segment(good_beats(words), region_word(0), FULL_BUDGET, 0))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, 0))
 
     # full magnitude
     signs = [rng.randrange(2) for _ in range(model.COEFFICIENTS)]
     words = model.join_coefficients([0x7FFF] * model.COEFFICIENTS, signs)
-    segments.append(Segment(good_beats(words), region_word(1), FULL_BUDGET, 12))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, 12))
 
     # last plane above the top plane
     words = wavelet_words(rng, 5, spread=0.1)
-    segments.append(Segment(good_beats(words), region_word(2), FULL_BUDGET, 9))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, 9))
 
     # budget of three words
     words = wavelet_words(rng, 8, spread=0.5)
-    segments.append(Segment(good_beats(words), region_word(3), 15, 0))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), 15, 0))
 
     # budget stops in mid-plane
     words = wavelet_words(rng, 9, spread=0.6)
-    segments.append(Segment(good_beats(words), region_word(4), 403, 0))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), 403, 0))
     words = wavelet_words(rng, 14, spread=20.0)
-    segments.append(Segment(good_beats(words), region_word(5), 1502, 4))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), 1502, 4))
 
     # short tops
     words = wavelet_words(rng, 3, spread=0.02)
-    segments.append(Segment(good_beats(words), region_word(6), FULL_BUDGET, 0))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, 0))
     words = wavelet_words(rng, 13, spread=10.0)
     segments.append(Segment(good_beats(words), 0xA5C3_0F12, FULL_BUDGET, 10, unused=0xABC))
 
     # last plane 15
     words = wavelet_words(rng, 6, spread=0.2)
-    segments.append(Segment(good_beats(words), region_word(8), FULL_BUDGET, 15))
+    segments.append(Segment(good_beats(words), region_word(len(segments)), FULL_BUDGET, 15))
 
     # order of DR-1 and three reservations in a pair
     segments += interleave_segments(len(segments))
@@ -688,6 +694,65 @@ def double_lps_segment():
     if len(double_lps_pairs(code, before)) != 1:
         raise CaseError(f"no pair brings coder {DOUBLE_CODER} two LPS bins at bins 1 and 2")
     return words, 0
+
+
+# SOURCE WORDS WITH ONE FREE BIT
+
+# First seeds of the searches for each m = 1 coder and count of codeword bits that its bins
+# brought earlier in the step
+ONE_FREE_BIT = {(1, 3): 1971, (1, 4): 1971, (1, 5): 3136, (1, 6): 4017, (2, 3): 1369, (2, 4): 1345}
+
+
+def one_free_bit_candidate(rng):
+    top = rng.randrange(2, 8)
+    density = rng.choice((0.3, 0.4, 0.5, 0.6, 0.7))
+    densities = [rng.choice((density, density, 0.2, 0.8)) for _ in range(4)]
+    words = row_words(rng, top, densities, rng.choice((0.3, 0.5, 0.7)))
+    return words, max(0, top - rng.randrange(4))
+
+
+def one_free_bit_starts(code, before):
+    # An m = 1 coder starts a source word with one free bit, k codeword bits into an unsplit step,
+    # so it reserves at entry k of its fill test. The item counts only where another coder
+    # reserves before the coder's next source word, because a reservation made there instead
+    # would take the same slot.
+    order = {(trace.plane, trace.pair): index for index, trace in enumerate(code.pair_trace)}
+    reservations = [((order.get((event.plane, event.pair), len(order)), event.position), event.coder)
+                    for event in code.events if event.kind == "reserve"]
+    bins = [((order[(trace.plane, trace.pair)], position), trace)
+            for trace in code.pair_trace for position in range(4) if trace.valid[position]]
+    items = set()
+    for index, ((step, position), trace) in enumerate(bins):
+        coder = trace.coder[position]
+        run, fill, held = before[(trace.plane, trace.pair, position)]
+        if model.RUN_BITS[coder] != 1 or split_pair(trace) or (run, fill, held) != (0, 31, 1):
+            continue
+        emitted = sum(codeword_bits(coder, trace.lps[earlier], before[(trace.plane, trace.pair, earlier)][0])
+                      for earlier in range(position) if trace.valid[earlier] and trace.coder[earlier] == coder)
+        following = [key for key, other in bins[index + 1:]
+                     if other.coder[key[1]] == coder and before[(other.plane, other.pair, key[1])][0] == 0]
+        end = following[0] if following else None
+        if any(other != coder and (step, position) < key and (end is None or key < end) for key, other in reservations):
+            items.add((coder, emitted))
+    return items
+
+
+def one_free_bit_segments():
+    patterns = []
+    covered = set()
+    for item, first in ONE_FREE_BIT.items():
+        if item in covered:
+            continue
+        for seed in range(first, first + 50):
+            words, last_plane = one_free_bit_candidate(random.Random(seed))
+            items = one_free_bit_starts(*traced_code(words, last_plane))
+            if item in items:
+                patterns.append((words, last_plane))
+                covered |= items
+                break
+        else:
+            raise CaseError(f"no seed gives coder {item[0]} a source word with one free bit {item[1]} bits into a step")
+    return patterns
 
 
 SKEW_COPIES = 3            # consecutive copies go to different lanes
