@@ -197,6 +197,23 @@ R1 leaves as it is) stuck at 0. ``make mutant-proofs`` fails on R1: the
 fill-test proof finds no sum for entry 9 in the m = 3 coder, which R1 no
 longer has. Survivor 25 was not analysed.
 
+Survivor 25 was analysed later on main's RTL, where coders 1 and 2 have m of
+1. Clearing bit 3 of that sum changes the test only where fill plus k is
+exactly 31, so the coder reserves one source word later. A coder-level
+proof by the method of proofs/mutant_proof.py found entries 7 to 15
+unchanged (a step brings such a coder at most 6 bits) and entries 1 to 6
+observable. With the fault applied by a scratch copy of bin_coder.sv, main's
+bench missed entries 3, 5 and 6 in every lane and both coders, and entry 4
+in all but lane 0's coder 1. The mixed case now starts with five segments
+that model/make_cases.py searches for, where such a coder starts a source
+word with one free bit and another coder reserves before its next one,
+three copies each. The bench fails on the fault at coder 1's entries 3 to 6
+and coder 2's entries 3 and 4 in all three lanes, and passes on main
+(``make function``: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 with
+survivors 4 and 17 as before). For coder 2's entries 5 and 6 no searched
+segment had another coder's reservation in between, so those two are
+neither tested nor proved.
+
 R1 is not kept: its gain shows on global routes only, against a loss after
 the tree, its clock spread on the estimate is near the limit, and its
 mutant proof and new survivor are open. The deep part of the class is the
