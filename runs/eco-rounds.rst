@@ -701,6 +701,60 @@ parasitics,timing,electrical``:
 E26c's rules are in the whole run that follows; no trial has read their
 result yet.
 
+Run runX: far moves in a whole make signoff
+-------------------------------------------
+
+Run runX was ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, HOME
+empty, in a clean clone of d561173 (E26c's far moves merged), from 08:58
+to 12:22 on 2026-12-23. It ran every stage, both sign-offs and all own
+checks without a stop.
+
+- Base: ``SIGNOFF PASS``, 28 checks, the extra DRC decks included (3,687
+  s). Setup +0.072 ns at slow (lane 2's coder 13 fill_q[2] to
+  words_reserved[11]), hold +0.033 ns at fast, no electrical miss. These
+  are E25's figures: the base databases repeat at eight threads. Every own
+  check of the base passed (clock tree 2.589 ns core_clk, 2.359 ns cfg_clk,
+  skew over both clocks 0.496 ns; 585 hold buffers, 0.83%, none unnamed;
+  floorplan, feed points, scan shift, four-state reset, written SDC,
+  mutant proofs, cell count).
+- Revision: ``SIGNOFF FAIL``, 28 passed, electrical failed (17 of 19): 4
+  pins over 0.8 ns at slow in each mode, all on one net, lane 1's
+  words_drained[2] (driver _357_, an sg13g2_nor2_2, with loads wire3812,
+  _05708_ and _05713_ over about 440 um), worst wire3812/A at 0.837 ns.
+  Setup +0.103 ns (func, lane 2's coder 8 fill_q[2] to over_budget) and
+  +2.487 ns (shift), hold +0.010 ns at fast with 60 ps. Own targets pass
+  (819 added and 750 moved, 2.16% of the base's instances; 594 hold
+  buffers, 0.83%); the touched-instance check failed, since the committed
+  list was E25's.
+- Far moves in round 2: 26 cells moved over 20 um by the legalizer, 25 of
+  them put into openings, among them wire12207 (164 um to 38 um) and
+  wire12208 (182 um to 38 um, as an sg13g2_buf_2); runQ's two failing nets
+  passed. One delay cell, hold12233, found no opening and stayed 181 um
+  away; its net did not fail.
+
+Cause, read on runX's databases (OpenROAD sessions of their own): to open
+room for the far moves, 1 to 7 cells were shifted each, and every net on
+a shifted cell is routed again. _05713_ moved 3.3 um. Under round 2's view
+(sign-off's extraction of round 1) the net read 0.618 ns at wire3812/A;
+routed again it read 0.837 ns, and the last round has no later extraction.
+
+Trial E27: no shift of a cell on a net near the limit
+-----------------------------------------------------
+
+Branch eco-e27 (0d7dcb3, not merged): in the revision's last round, an
+opening may not shift a cell on a net whose slew at any pin exceeds 0.55
+ns at slow in the round's view. Round 2 was run by ``make`` on copies of
+runX's base and round-1 databases, then ``signoff run
+signoff/cowbird_enc_eco.toml --only parasitics,timing,electrical``:
+
+- wire12208 now found no opening (the only nearby one needed wire4476
+  shifted, an sg13g2_buf_8 whose input net read 0.686 ns) and stayed 182
+  um away: 0.917 ns. With other openings chosen, 13 pins failed in all
+  (worst 0.917 ns; also _09293_ 0.860 ns and the fanout6503 net 0.822 ns).
+  Setup +0.103 ns, hold +0.010 ns.
+- A slew bound does not separate the two cases: the net that rose stood at
+  0.618 ns and the one whose shift did no harm at 0.686 ns. Not taken.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
