@@ -57,8 +57,8 @@ The ECO revision's views go to build/views/revision/ with
 
 naming the SDC files that the revision's sign-off configuration reads. Both
 were built so on run runI's databases (and before on runD's), and since
-release 1.0 on the databases of runs runM (b076100) and E19b (ba0bd5b,
-main's ECO stage since be0b7fa); every Liberty check passed.
+release 1.0 on the databases of runs runM (b076100), E19b (ba0bd5b) and
+runX (d561173); every Liberty check passed.
 
 =============================  ===================================================================
 file                           content
@@ -156,19 +156,20 @@ cfg_clk   typ_1p20V_25C     109    1.386     1.410     1.556
 cfg_clk   fast_1p32V_m40C   109    0.954     0.979     1.074
 ========  ================  =====  ========  ========  ========
 
-Since release 1.0 the post-route ECO stage has changed, not the clock
-tree. On run E19b's databases (``make views-clocks``, the same way) the
-insertion is:
+Since release 1.0 the post-route ECO stages have changed, not the clock
+tree. On run runX's databases (commit d561173, ``make views`` and ``make
+views-clocks`` for each revision, the same way; every Liberty check
+passed) the insertion is:
 
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.141     2.316     2.639
-core_clk  typ_1p20V_25C     7,614  1.372     1.491     1.678
-core_clk  fast_1p32V_m40C   7,614  0.932     1.025     1.163
-cfg_clk   slow_1p08V_125C   109    2.182     2.207     2.401
-cfg_clk   typ_1p20V_25C     109    1.385     1.409     1.525
-cfg_clk   fast_1p32V_m40C   109    0.953     0.978     1.048
+core_clk  slow_1p08V_125C   7,614  2.141     2.319     2.680
+core_clk  typ_1p20V_25C     7,614  1.371     1.491     1.703
+core_clk  fast_1p32V_m40C   7,614  0.932     1.026     1.157
+cfg_clk   slow_1p08V_125C   109    2.182     2.207     2.406
+cfg_clk   typ_1p20V_25C     109    1.385     1.409     1.528
+cfg_clk   fast_1p32V_m40C   109    0.953     0.978     1.051
 ========  ================  =====  ========  ========  ========
 
 in the base revision, and in the ECO revision:
@@ -176,15 +177,20 @@ in the base revision, and in the ECO revision:
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.146     2.317     2.629
-core_clk  typ_1p20V_25C     7,614  1.374     1.492     1.672
-core_clk  fast_1p32V_m40C   7,614  0.932     1.025     1.163
-cfg_clk   slow_1p08V_125C   109    2.187     2.210     2.401
-cfg_clk   typ_1p20V_25C     109    1.385     1.410     1.525
-cfg_clk   fast_1p32V_m40C   109    0.953     0.979     1.048
+core_clk  slow_1p08V_125C   7,614  2.141     2.322     2.684
+core_clk  typ_1p20V_25C     7,614  1.371     1.493     1.705
+core_clk  fast_1p32V_m40C   7,614  0.934     1.027     1.156
+cfg_clk   slow_1p08V_125C   109    2.187     2.209     2.404
+cfg_clk   typ_1p20V_25C     109    1.384     1.410     1.527
+cfg_clk   fast_1p32V_m40C   109    0.953     0.979     1.050
 ========  ================  =====  ========  ========  ========
 
-The means, from which the port budgets count, lie within 3 ps of release
+The latest sinks of runX are later than release 1.0's (2.680 against 2.642
+ns at slow in the base), because the last ECO round delays the clock of
+registers that capture a path with little margin by one clock buffer
+(useful skew). runX's ECO revision is not signed off (README).
+
+The means, from which the port budgets count, lie within 4 ps of release
 1.0's at every corner.
 
 The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at

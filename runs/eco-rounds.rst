@@ -755,6 +755,39 @@ signoff/cowbird_enc_eco.toml --only parasitics,timing,electrical``:
 - A slew bound does not separate the two cases: the net that rose stood at
   0.618 ns and the one whose shift did no harm at 0.686 ns. Not taken.
 
+Trial E28: a third revision round
+---------------------------------
+
+Round 3 of eco/revision.tcl as main has it (far moves as in round 2),
+run by hand in a flow variant of its own on runX's revision database and
+the parasitics that runX's revision sign-off extracted from it, then
+``signoff run signoff/cowbird_enc_eco.toml --only
+parasitics,timing,electrical``. The flow's make has no third round; the
+trial shows what one would give on runX's result.
+
+- Round 3's view read 4 slew misses at the start (runX's net) and -0.294
+  ns of setup with scan enable free. It buffered 3 SRAM inputs, split
+  words_drained[2] after _357_ (eco3_slew112241), and changed 78 cells,
+  27 in their connections alone; 10 cells that the legalizer moved over
+  20 um all went into openings; 119 nets were routed again.
+- Sign-off: words_drained[2] passed, but 2 pins read 0.804 ns at slow on
+  u_ingest's net _0776_ (an sg13g2_o21ai_1 into an sg13g2_inv_1 121 um
+  away), whose two cells stand where they stood in runX. Setup +0.103 ns,
+  hold +0.010 ns at fast with 60 ps.
+- Not taken: one round more halved the misses but left a new one, and
+  nothing shows that further rounds end with none. The net's routing or
+  its neighbours changed in the round, which no extraction follows.
+
+The revision's transition target has now been missed by E24's openings
+(passed in E24 on runN2's base, failed on runQ's), E26's far moves (runX),
+E27's bound on shifts and E28's third round. The best figure of a whole
+run is runX's, 4 pins at 0.837 ns on one net; the best of a trial is E28's,
+2 pins at 0.804 ns. What limits it: the last round's edits route nets
+again, by insertion, by a shift that opens room, or beside them, and each
+time some net that read well under the limit in the round's view reads
+over it on sign-off's extraction of the result (0.618 to 0.837 ns), with
+no extraction after the last round to see it.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 
