@@ -252,6 +252,16 @@ E26                    c555336     3      revision timing  n/a       n/a       n
                                                                                                                    wire12207 mended, wire12208 no opening,
                                                                                                                    new miss 0.808 ns; E26b stopped, E26c
                                                                                                                    lost with the machine (eco-rounds.rst)
+runX                   d561173     3      whole sign-off   +0.07     0         +0.03   0         60,539 synth      clean clone, make signoff: base SIGNOFF
+                                                                                                                   PASS and every own check; revision 4
+                                                                                                                   slew pins at 0.837 ns after a far move's
+                                                                                                                   shift; touched list stale (eco-rounds.rst)
+E27                    0d7dcb3     3      revision timing  +0.10     0         +0.01   0         60,539 synth      no shift of cells on nets over 0.55 ns,
+                                                                                                                   round 2 on runX's round 1: 13 pins, 0.917
+                                                                                                                   ns; not taken (eco-rounds.rst)
+E28                    3ea8ecd     3      revision timing  +0.10     0         +0.01   0         60,539 synth      third revision round on runX's revision:
+                                                                                                                   2 pins at 0.804 ns; not taken; WNS and
+                                                                                                                   hold are the revision's (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
