@@ -758,7 +758,7 @@ signoff/cowbird_enc_eco.toml --only parasitics,timing,electrical``:
 Trial E28: a third revision round
 ---------------------------------
 
-Round 3 of eco/revision.tcl as main has it (far moves as in round 2),
+Round 3 of eco/revision.tcl as main has it (3ea8ecd; far moves as in round 2),
 run by hand in a flow variant of its own on runX's revision database and
 the parasitics that runX's revision sign-off extracted from it, then
 ``signoff run signoff/cowbird_enc_eco.toml --only
