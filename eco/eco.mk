@@ -7,6 +7,12 @@
 REVISION1_VARIANT = revision1
 REVISION1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION1_VARIANT)
 REVISION1_PARASITICS = $(FLOW_WORK)/pre-revision1
+REVISION2_VARIANT = revision2
+REVISION2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION2_VARIANT)
+REVISION2_PARASITICS = $(FLOW_WORK)/pre-revision2
+REVISION3_VARIANT = revision3
+REVISION3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION3_VARIANT)
+REVISION3_PARASITICS = $(FLOW_WORK)/pre-revision3
 REVISION_VARIANT = revision
 REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(REVISION_VARIANT)
 REVISION_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/cowbird_enc/$(REVISION_VARIANT)
@@ -20,6 +26,10 @@ REVISION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION_VARIANT)
 REVISION1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION1_VARIANT)
+REVISION2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION2_VARIANT)
+REVISION3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION3_VARIANT)
 REVISION_SCRIPTS = eco/revision.tcl flow/eco_rules.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
 
 .PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched signoff-revision
@@ -35,12 +45,16 @@ $(REVISION_SDC) &: constraints/func.sdc constraints/shift.sdc eco/constraints.pa
 eco-constraints: $(REVISION_SDC)
 
 # REVISION DATABASE
-# Two rounds, like the base's post-route stage: round 1 (variant revision1)
-# is timed on sign-off's own extraction of the base database and written as
-# its variant's 6_final.odb with no report or GDS, only so that sign-off can
-# extract it; round 2 (variant revision) is timed on that extraction, which
-# holds the wires of round 1's buffers, and the flow's final report and GDS
-# stages run on its result. The base database is the ECO stage's last
+# Four rounds, each timed on sign-off's own extraction of the database it
+# starts from: round 1 (variant revision1) on the base database's, each
+# later one on the round before. Rounds 1 to 3 write their variant's
+# 6_final.odb with no report or GDS, only so that sign-off can extract it;
+# the flow's final report and GDS stages run on round 4's result (variant
+# revision). The last round's edits route nets again with no extraction
+# after them: in run runX, whose make had two rounds, one such net read
+# 0.837 ns against 0.8 ns. Trials E28 and E29 ran rounds 3 and 4 on runX's
+# revision: 2 pins over after round 3, none after round 4, which changed 5
+# cells (runs/eco-rounds.rst). The base database is the ECO stage's last
 # output, its GDS: its 6_final.odb has no rule of its own, so that a
 # revision built alone (make eco-revision) in trial E25's copy of a build
 # started from a stale base database.
@@ -54,12 +68,32 @@ $(REVISION1_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds $(REVISION_SCRIPTS)
 	cp $(REVISION1_RESULTS)/6_1_fill.sdc $(REVISION1_RESULTS)/6_final.sdc
 	cp $(REVISION1_RESULTS)/6_1_fill.odb $(REVISION1_RESULTS)/6_final.odb
 
-$(REVISION_RESULTS)/6_final.gds: $(REVISION1_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
-	rm -rf $(REVISION_RESULTS) $(REVISION_PARASITICS)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(REVISION1_VARIANT) -j $(THREADS) --out $(REVISION_PARASITICS)
-	$(REVISION_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
-		REVISION_BASE=$(REVISION1_RESULTS) REVISION_PARASITICS=$(REVISION_PARASITICS)/parasitics \
+$(REVISION2_RESULTS)/6_final.odb: $(REVISION1_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
+	rm -rf $(REVISION2_RESULTS) $(REVISION2_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(REVISION1_VARIANT) -j $(THREADS) --out $(REVISION2_PARASITICS)
+	$(REVISION2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
+		REVISION_BASE=$(REVISION1_RESULTS) REVISION_PARASITICS=$(REVISION2_PARASITICS)/parasitics \
 		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc REVISION_ROUND=2
+	$(call reroute_open_nets,$(REVISION2_ORFS),$(REVISION2_RESULTS))
+	cp $(REVISION2_RESULTS)/6_1_fill.sdc $(REVISION2_RESULTS)/6_final.sdc
+	cp $(REVISION2_RESULTS)/6_1_fill.odb $(REVISION2_RESULTS)/6_final.odb
+
+$(REVISION3_RESULTS)/6_final.odb: $(REVISION2_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
+	rm -rf $(REVISION3_RESULTS) $(REVISION3_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(REVISION2_VARIANT) -j $(THREADS) --out $(REVISION3_PARASITICS)
+	$(REVISION3_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
+		REVISION_BASE=$(REVISION2_RESULTS) REVISION_PARASITICS=$(REVISION3_PARASITICS)/parasitics \
+		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc REVISION_ROUND=3
+	$(call reroute_open_nets,$(REVISION3_ORFS),$(REVISION3_RESULTS))
+	cp $(REVISION3_RESULTS)/6_1_fill.sdc $(REVISION3_RESULTS)/6_final.sdc
+	cp $(REVISION3_RESULTS)/6_1_fill.odb $(REVISION3_RESULTS)/6_final.odb
+
+$(REVISION_RESULTS)/6_final.gds: $(REVISION3_RESULTS)/6_final.odb $(REVISION_SCRIPTS) $(REVISION_SDC)
+	rm -rf $(REVISION_RESULTS) $(REVISION_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(REVISION3_VARIANT) -j $(THREADS) --out $(REVISION_PARASITICS)
+	$(REVISION_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/revision.tcl RUN_LOG_NAME_STEM=6_0_revision \
+		REVISION_BASE=$(REVISION3_RESULTS) REVISION_PARASITICS=$(REVISION_PARASITICS)/parasitics \
+		REVISION_SDC=$(CURDIR)/$(REVISION_COPY)/constraints/func.sdc REVISION_ROUND=4
 	$(call reroute_open_nets,$(REVISION_ORFS),$(REVISION_RESULTS))
 	cp $(REVISION_RESULTS)/6_1_fill.sdc $(REVISION_RESULTS)/6_final.sdc
 	# One ORFS target a call: under make -j the GDS step would start before

@@ -7,8 +7,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUND
-# The revision runs twice: round 2 starts from round 1's routed result, timed
-# on sign-off's extraction of it, which sees the wires of round 1's buffers.
+# The revision runs in four rounds (eco/eco.mk): each after the first starts
+# from the round before's routed result, timed on sign-off's extraction of
+# it, which sees the wires of that round's buffers.
 # Round 1 names its delay cells eco_hold*, round N ecoN_hold*.
 set revision_round [expr {[env_var_exists_and_non_empty REVISION_ROUND] ? $::env(REVISION_ROUND) : 1}]
 set revision_prefix [expr {$revision_round == 1 ? "eco" : "eco$revision_round"}]

@@ -788,6 +788,30 @@ time some net that read well under the limit in the round's view reads
 over it on sign-off's extraction of the result (0.618 to 0.837 ns), with
 no extraction after the last round to see it.
 
+Trial E29: a fourth round, and make with four rounds
+----------------------------------------------------
+
+Round 4, the same way, on E28's result and the parasitics that E28's
+sign-off extracted from it. Its view read the 2 misses at the start; it
+changed 5 cells, and no cell was moved over 20 um by the legalizer.
+``signoff run signoff/cowbird_enc_eco.toml --only
+parasitics,timing,electrical``: electrical passes, 19 of 19 items, setup
++0.103 ns at slow, hold +0.010 ns at fast with 60 ps. Own targets
+(scripts/eco_targets.tcl): 832 added and 788 moved, 2.24% of the base's
+72,481 instances, 910 resized; 597 hold buffers, 0.83%; setup +0.103 ns
+(func) and +2.487 ns (shift). All pass.
+
+eco/eco.mk now builds the revision in four rounds (variants revision1,
+revision2, revision3 and revision), each on sign-off's extraction of the
+round before, and eco/touched_instances.tsv is the list that
+scripts/eco_changes.py wrote from runX's base and E29's revision. No whole
+run has used the four rounds: E28 and E29 ran rounds 3 and 4 by hand on
+runX's databases, where round 2's database had been through the report
+step (make's chain copies 6_1_fill.odb instead), and their parasitics came
+from the revision's sign-off configuration rather than the base one. A
+whole ``signoff run signoff/cowbird_enc_eco.toml`` on E29's database was
+started at the end of the session; its verdict is not recorded here.
+
 Trial E12: the revision in two rounds
 -------------------------------------
 

@@ -262,6 +262,9 @@ E27                    0d7dcb3     3      revision timing  +0.10     0         +
 E28                    3ea8ecd     3      revision timing  +0.10     0         +0.01   0         60,539 synth      third revision round on runX's revision:
                                                                                                                    2 pins at 0.804 ns; not taken; WNS and
                                                                                                                    hold are the revision's (eco-rounds.rst)
+E29                    3ea8ecd     3      revision timing  +0.10     0         +0.01   0         60,539 synth      fourth revision round on E28's result:
+                                                                                                                   transition passes at 0.8 ns; parasitics,
+                                                                                                                   timing, electrical only (eco-rounds.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
