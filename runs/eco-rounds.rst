@@ -774,9 +774,9 @@ trial shows what one would give on runX's result.
   u_ingest's net _0776_ (an sg13g2_o21ai_1 into an sg13g2_inv_1 121 um
   away), whose two cells stand where they stood in runX. Setup +0.103 ns,
   hold +0.010 ns at fast with 60 ps.
-- Not taken: one round more halved the misses but left a new one, and
-  nothing shows that further rounds end with none. The net's routing or
-  its neighbours changed in the round, which no extraction follows.
+- One round more halved the misses but left a new one: the net's routing
+  or its neighbours changed in the round, which no extraction follows. A
+  fourth round followed (E29).
 
 The revision's transition target has now been missed by E24's openings
 (passed in E24 on runN2's base, failed on runQ's), E26's far moves (runX),

@@ -10,11 +10,12 @@ Base revision's final database of run `runX` (commit d561173, after its post-rou
 
 **The base revision gives `SIGNOFF PASS`, and every own check of the base passes, in one `make signoff` from a clean clone** (run `runX`, commit d561173). **The ECO revision is not signed off**: `SIGNOFF FAIL` in runX, 28 checks passed and electrical failed on 4 pins of one net at 0.837 ns against 0.8 ns (signoff/pending). Its own targets pass; its touched-instance check failed in runX against the list committed before it, and the committed list is runX's since. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there, and no new release has been marked.
 
-The figures below are from **run `runX`**: `make signoff SIGNOFF_FLAGS=--record THREADS=8`, HOME an empty folder, in a clean clone of d561173, on 2026-12-23 from 08:58 to 12:01. It built every stage, both ECO stages, both sign-offs with the kit's extra rule decks, and all own checks. runs/signoff.csv holds its recorded figures for both revisions. Main has changed since in the bench only (the mixed case gained 15 segments for a mutant that a trial's draw left alive, runs/interleaver-timing.rst), in eco/touched_instances.tsv (runX's list) and in documents; the flow is d561173's.
+The figures below are from **run `runX`**: `make signoff SIGNOFF_FLAGS=--record THREADS=8`, HOME an empty folder, in a clean clone of d561173, on 2026-12-23 from 08:58 to 12:01. It built every stage, both ECO stages, both sign-offs with the kit's extra rule decks, and all own checks. runs/signoff.csv holds its recorded figures for both revisions. Main has changed since in the bench (the mixed case gained 15 segments for a mutant that a trial's draw left alive, runs/interleaver-timing.rst), in documents, and in the ECO revision's make (c6c92f2): the revision is now built in four rounds instead of two, each on sign-off's extraction of the round before, and eco/touched_instances.tsv is trial E29's list. The base revision's flow is d561173's.
 
 - Base revision: `SIGNOFF PASS`, 28 passed: setup +0.072 ns at slow, hold +0.033 ns at fast, electrical, DRC (main and extra decks), LVS, equivalence and every other check. Every own check passes.
 - ECO revision: `SIGNOFF FAIL`, 28 passed; setup +0.103 ns and hold +0.010 ns (60 ps) pass, electrical fails. Own targets pass: 2.16% added and moved, hold buffers 0.83%, setup in both modes.
-- Trials on runX's databases since: E27 (no shift of a cell on a net over 0.55 ns) read 13 pins at up to 0.917 ns, and E28 (a third revision round) 2 pins at 0.804 ns; neither is taken (runs/eco-rounds.rst).
+- Trials on runX's databases since: E27 (no shift of a cell on a net over 0.55 ns) read 13 pins at up to 0.917 ns and is not taken; E28 (a third revision round) read 2 pins at 0.804 ns, and E29 (a fourth round on E28's result, 5 cells changed) passes electrical at 0.8 ns, 19 of 19 items, with setup +0.103 ns, hold +0.010 ns and its own targets passing (2.24%, 0.83%). Main's make has the four rounds since c6c92f2; no whole run has used them, so the revision stays open (runs/eco-rounds.rst).
+- CI at 805318b (the bench with the new mixed case) passed as well (exit status 0).
 - CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in a clean clone of d561173 (exit status 0, about 10 minutes).
 
 ### Base revision
@@ -75,10 +76,11 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 
 ## Open (signoff/pending)
 
-- ECO revision transition: 4 pins over 0.8 ns at slow in runX (worst 0.837 ns, one net); best trial E28, 2 pins at 0.804 ns. The revision's last round routes nets again (its buffers, cells shifted to make room for them, and their neighbours), and a net that read 0.618 ns in the round's view read 0.837 ns on sign-off's extraction of the result; no extraction follows the last round. Four different attempts have missed the target since runN2 (openings beside drivers, E24 and runQ; far moves into openings, E26 and runX; no shift of cells on nets near the limit, E27; a third round, E28), so it stays open with these figures.
+- ECO revision transition: 4 pins over 0.8 ns at slow in runX (worst 0.837 ns, one net), the last whole run. Trial E29, a third and a fourth round on runX's revision, passes at 0.8 ns (parasitics, timing and electrical only), and main's make builds four rounds since c6c92f2; a whole `make signoff` with them has not run. The revision's last round routes nets again (its buffers, cells shifted to make room for them, and their neighbours), and a net that read 0.618 ns in the round's view read 0.837 ns on sign-off's extraction of the result; no extraction follows the last round. Before the fourth round, four different attempts missed the target since runN2 (openings beside drivers, E24 and runQ; far moves into openings, E26 and runX; no shift of cells on nets near the limit, E27; a third round, E28).
 
 ## Weaknesses
 
+- eco/touched_instances.tsv is E29's list, written from runX's base and E29's revision; make's four-round chain differs from E28 and E29 in two details (round 2's database copied rather than written by the report step, and its parasitics extracted under the base configuration), so the list and the figures of a whole run may differ from E29's.
 - runX's bench is d561173's; main's mixed case has 15 more segments since, run by `make function` on the branch that added them, not in a whole run.
 - The revision's hold margin at fast is 0.010 ns with the 60 ps uncertainty.
 - Trials E24 to E28 ran on copies of databases of other runs, with their ORFS steps by make on copied builds or by hand, and with parasitics, timing and electrical only; their figures are not those of a whole run. runQ was cut off by the machine's shutdown and its reports were lost.
