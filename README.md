@@ -8,7 +8,7 @@ Base revision's final database of run `runX` (commit d561173, after its post-rou
 
 ## Status
 
-**The base revision gives `SIGNOFF PASS`, and every own check of the base passes, in one `make signoff` from a clean clone** (run `runX`, commit d561173). **The ECO revision is not signed off**: `SIGNOFF FAIL` in runX, 28 checks passed and electrical failed on 4 pins of one net at 0.837 ns against 0.8 ns (signoff/pending). Its own targets pass; its touched-instance check failed in runX against the list committed before it, and the committed list is runX's since. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there, and no new release has been marked.
+**The base revision gives `SIGNOFF PASS`, and every own check of the base passes, in one `make signoff` from a clean clone** (run `runX`, commit d561173). **The ECO revision is not signed off**: `SIGNOFF FAIL` in runX, 28 checks passed and electrical failed on 4 pins of one net at 0.837 ns against 0.8 ns (signoff/pending). Its own targets pass; its touched-instance check failed in runX against the list committed before it; the committed list is now trial E29's, for the four-round revision. **Release 1.0 is commit 1f068f2, run `runJ`** (runs/release-1.0.rst); its figures are kept there, and no new release has been marked.
 
 The figures below are from **run `runX`**: `make signoff SIGNOFF_FLAGS=--record THREADS=8`, HOME an empty folder, in a clean clone of d561173, on 2026-12-23 from 08:58 to 12:01. It built every stage, both ECO stages, both sign-offs with the kit's extra rule decks, and all own checks. runs/signoff.csv holds its recorded figures for both revisions. Main has changed since in the bench (the mixed case gained 15 segments for a mutant that a trial's draw left alive, runs/interleaver-timing.rst), in documents, and in the ECO revision's make (c6c92f2): the revision is now built in four rounds instead of two, each on sign-off's extraction of the round before, and eco/touched_instances.tsv is trial E29's list. The base revision's flow is d561173's.
 
@@ -56,7 +56,7 @@ Every figure is from run `runX` (d561173) unless the source names another run.
 | equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | equiv, rtl and frozen (6 of 6) pass | signoff, runX's revision |
 | LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main and extra decks, 3 of 3, 57 minutes), routing and ir pass | signoff, runX's revision |
 
-The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; the committed list is runX's, and runX's own check failed against the list committed before it (E25's).
+The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; runX's own check failed against the list committed before it (E25's), and the committed list is now trial E29's, for the revision's four rounds.
 
 ## Closed
 
