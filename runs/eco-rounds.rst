@@ -810,7 +810,7 @@ runX's databases, where round 2's database had been through the report
 step (make's chain copies 6_1_fill.odb instead), and their parasitics came
 from the revision's sign-off configuration rather than the base one. A
 whole ``signoff run signoff/cowbird_enc_eco.toml`` on E29's database was
-started at the end of the session; its verdict is not recorded here.
+started after them; its verdict is not recorded here.
 
 Trial E12: the revision in two rounds
 -------------------------------------
