@@ -36,10 +36,12 @@ module coef_ingest #(
   logic [63:0]      beat_data_q;
   logic             beat_end_q;       // last beat of its segment
   logic             beat_good_q;      // tlast on the 512th beat
+  logic             beat_claims_q;    // the beat claims a lane when taken
   logic             skid_valid_q;
   logic [63:0]      skid_data_q;
   logic             skid_end_q;
   logic             skid_good_q;
+  logic             skid_claims_q;
   logic             open_q;
   logic             resync_q;         // first segment after reset, at the bank
   logic [1:0]       lane_q;
@@ -60,6 +62,15 @@ module coef_ingest #(
   logic             port_end;
   logic             port_good;
   logic             port_counted;
+  logic             port_claims;
+  logic [8:0]       port_index_next;
+  logic             port_resync_next;
+  logic             port_claims_next;
+  logic             stage_claims_next;
+  logic             skid_claims_next;
+  logic             claim_waiting_next;
+  logic [LANES-1:0] lane_claimed;
+  logic             lane_available_next;
   logic             beat_take;
   logic             stage_load;
   logic             skid_valid_next;
@@ -96,6 +107,10 @@ module coef_ingest #(
 
   assign port_counted = port_take && port_end && !(port_resync_q && port_index_q != 9'd511);
 
+  // A beat claims a lane when it is the first of its segment, or the 512th of a
+  // resynchronizing segment. The first beat of a resynchronizing segment needs a lane too.
+  assign port_claims = port_index_q == 9'd0 || (port_resync_q && port_index_q == 9'd511);
+
   // SKID BUFFER
   assign stage_load = !beat_valid_q || beat_take;
   assign skid_valid_next = !stage_load && (skid_valid_q || port_take);
@@ -123,17 +138,49 @@ module coef_ingest #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_claims_q <= 1'b0;
+      skid_claims_q <= 1'b0;
+    end else begin
+      beat_claims_q <= stage_claims_next;
+      skid_claims_q <= skid_claims_next;
+    end
+
   // Ready falls at the edge that takes the last beat of the run, so no beat of a later
   // segment is taken outside the run state.
   assign more_segments = run_start ||
                          (remaining_q != 8'd0 && !(port_counted && remaining_q == 8'd1));
+
+  // LANE FOR THE NEXT BEAT
+  // A beat that needs a lane is offered ready only while a lane is free, unclaimed, and not
+  // wanted by a beat still waiting in the stage or skid register, so no beat of a new segment
+  // is accepted while no lane is free for it. A lane claimed at an edge reads free for one
+  // more cycle (its fill_start), and a lane that frees is seen one cycle late.
+  assign port_index_next = !port_take ? port_index_q : port_end ? 9'd0 : port_index_q + 9'd1;
+  assign port_resync_next = port_resync_q && !(port_take && port_end);
+  assign port_claims_next = port_index_next == 9'd0 || (port_resync_next && port_index_next == 9'd511);
+
+  assign stage_claims_next = stage_load ? (skid_valid_q ? skid_claims_q : port_take && port_claims)
+                                        : beat_valid_q && beat_claims_q;
+  assign skid_claims_next = skid_valid_q ? skid_valid_next && skid_claims_q
+                                         : skid_valid_next && port_claims;
+  assign claim_waiting_next = stage_claims_next || skid_claims_next;
+
+  always_comb begin
+    lane_claimed = fill_start_q;
+    if (beat_take && beat_claim)
+      lane_claimed[beat_lane] = 1'b1;
+  end
+
+  assign lane_available_next = |(lane_free & ~lane_claimed) && !claim_waiting_next;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       ready_q <= 1'b0;
       remaining_q <= 8'd0;
     end else begin
-      ready_q <= !skid_valid_next && more_segments;
+      ready_q <= !skid_valid_next && more_segments && (!port_claims_next || lane_available_next);
       if (run_start)
         remaining_q <= run_count;
       else if (port_counted)

@@ -60,6 +60,7 @@ module scheduler #(
   logic [1:0]       table_read_q;
   logic             run_start_q;
 
+  logic             request;
   logic             table_enable;
   logic             table_write;
   logic [7:0]       table_address;
@@ -87,11 +88,16 @@ module scheduler #(
     .read_data    (table_read_data)
   );
 
+  // The run state and counters clear at once when the domain enters reset, but the request
+  // from the cfg side clears one edge later. The request is therefore taken only outside the
+  // reset, so no access is done on cleared state and the slave answers it SLVERR.
+  assign request = access_request && rst_n;
+
   // Descriptor reads own the table for two cycles and register accesses wait behind them.
   assign fetch_reading = (fetch_q == FETCH_REGION) || (fetch_q == FETCH_BUDGET);
 
-  assign table_access_write = access_request && is_table && access_write && !run_q && !fetch_reading;
-  assign table_access_read = access_request && is_table && !access_write && table_read_q == 2'd0 && !fetch_reading;
+  assign table_access_write = request && is_table && access_write && !run_q && !fetch_reading;
+  assign table_access_read = request && is_table && !access_write && table_read_q == 2'd0 && !fetch_reading;
 
   assign table_enable = fetch_reading || table_access_write || table_access_read;
   assign table_write = table_access_write;
@@ -160,7 +166,7 @@ module scheduler #(
 
   always_comb begin
     access_done = 1'b0;
-    if (access_request) begin
+    if (request) begin
       if (!is_table)
         access_done = 1'b1;
       else if (access_write)
