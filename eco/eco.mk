@@ -32,7 +32,8 @@ REVISION3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION3_VARIANT)
 REVISION_SCRIPTS = eco/revision.tcl flow/eco_rules.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
 
-.PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched signoff-revision
+.PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched check-eco-clock-tree \
+	signoff-revision
 
 # CONSTRAINTS
 # The patch must apply exactly: a base SDC that has moved under it stops here.
@@ -127,7 +128,18 @@ check-eco-targets:
 		REVISION_REPORT=$(REVISION_SIGNOFF)/report.json \
 		$(FLOW_OPENROAD) -log $(REVISION_LOGS)/check_eco_targets.log scripts/eco_targets.tcl
 
-eco-checks: check-eco-targets check-eco-touched
+# CLOCK TREE
+# The tree is frozen, but the loads on it change, so insertion and skew are
+# judged again on sign-off's extraction of the revision.
+REVISION_SIGNOFF_SPEF = $(REVISION_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+check-eco-clock-tree: $(REVISION_SDC)
+	mkdir -p $(REVISION_LOGS)
+	test -s $(REVISION_SIGNOFF_SPEF)
+	FLOW_ODB=$(REVISION_RESULTS)/6_final.odb SPEF=$(REVISION_SIGNOFF_SPEF) FLOW_SDC=$(REVISION_COPY)/constraints/func.sdc \
+		$(FLOW_OPENROAD) -log $(REVISION_LOGS)/check_clock_tree.log scripts/clock_tree.tcl
+
+eco-checks: check-eco-targets check-eco-touched check-eco-clock-tree
 
 # SIGN-OFF
 # Every step runs even when one before it fails, and any failure fails the

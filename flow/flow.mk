@@ -156,9 +156,14 @@ check-floorplan:
 FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 
+# Insertion and skew are judged on sign-off's own extraction at the slow
+# corner, the parasitics that the timing views carry, so sign-off runs first.
+BASE_SIGNOFF_SPEF = build/signoff/cowbird_enc/parasitics/slow_1p08V_125C.spef
+
 check-clock-tree:
 	mkdir -p $(FLOW_LOGS)
-	FLOW_ODB=$(FINAL_ODB) SPEF=$(FINAL_RESULTS)/6_final.spef \
+	test -s $(BASE_SIGNOFF_SPEF)
+	FLOW_ODB=$(FINAL_ODB) SPEF=$(BASE_SIGNOFF_SPEF) \
 		$(FLOW_OPENROAD) -log $(FLOW_LOGS)/check_clock_tree.log scripts/clock_tree.tcl
 
 check-hold-buffers:

@@ -14,9 +14,9 @@ set report [expect REVISION_REPORT build/signoff/cowbird_enc_eco/report.json]
 set max_changed_share [expect EXPECT_MAX_CHANGED_SHARE 4.0]
 set max_hold_share [expect EXPECT_MAX_HOLD_SHARE 8.0]
 
-# Hold repair names its cells hold<N>, the cells that mend its leftover
-# endpoints are eco_hold<N>
-set hold_pattern {^(eco_)?hold\d+$}
+# Hold repair names its cells hold<N>, and the delay cells that mend its
+# leftover endpoints are eco_hold<N> in round 1 and ecoN_hold<N> in round N
+set hold_pattern [expect HOLD_PATTERN {^(eco\d*_)?hold\d+$}]
 
 set failures 0
 proc verdict {passed item text} {
@@ -90,16 +90,26 @@ set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set delay_cells 0
+set unnamed_delays 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in $physical} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp $hold_pattern [lindex [split [$inst getName] /] end]]} {
+    set is_hold [regexp $hold_pattern [lindex [split [$inst getName] /] end]]
+    if {$is_hold} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
+    if {[string match sg13g2_dlygate* [$master getName]]} {
+        incr delay_cells
+        incr unnamed_delays [expr {!$is_hold}]
+    }
 }
+
+# A delay cell outside the pattern would be missing from the share below.
+verdict [expr {$unnamed_delays == 0}] hold-naming "$unnamed_delays of $delay_cells delay cells not named by $hold_pattern"
 set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 verdict [expr {$cell_area > 0 && $hold_share < $max_hold_share}] hold-area \
     [format "%d hold buffers, %.0f um2, %.2f%% of standard-cell area, limit under %.1f%%" \
