@@ -127,7 +127,7 @@ all now fixed in the specification.
    * - SR-8
      - low
      - A reset of both domains without the receiver clears the packet- open flag, and the cut packet joins the next one.
-     - Stated as an integration rule: the receiver is reset whenever both domains are.
+     - Stated as a limit at the ports: resets of both domains are low together for at least eight core_clk cycles and the receiver is reset with them, or else core_rst_n falls eight or more core_clk cycles after cfg_rst_n rises.
      - Integration notes.
    * - SR-9
      - low
@@ -179,7 +179,7 @@ a check. Where the specification was silent it was settled there first.
    * - TR-6
      - medium
      - A core reset after 19 of 20 payload words: one abort word with tlast makes the packet exactly as long as its header says, and the receiver takes it as data.
-     - Already handled by SR-1. The merger sends one more abort word than it owes, and its packet-open flag and owed count are cleared only when both domains are reset.
+     - Already handled by SR-1. Abort words count against the words owed, so the cut packet ends one word longer than its header promises, and the packet-open flag and owed count are cleared only by a reset of both domains.
      - Run ``test=abort``.
 
 Review of the pair split and the two-cycle pad

@@ -252,9 +252,11 @@ Resets
 - The coefficient source need not be reset with the block. After a core
   reset, a first segment that ends at a tlast before its 512th beat is taken
   as the rest of a segment that the reset cut, and is discarded.
-- The receiver of the compressed stream must be reset whenever both domains
-  are reset together, because only that clears the block's record of a
-  packet cut by a core reset.
+- When both resets are asserted, their ports must be low together for at
+  least eight core_clk cycles, and the receiver of the compressed stream
+  must be reset with them. Otherwise core_rst_n may fall only eight or more
+  core_clk cycles after cfg_rst_n rises. Only a reset of both clears the
+  block's record of a packet cut by a core reset.
 
 The cycle-exact behaviour is given in Cowbird-ENC interface, section Resets.
 

@@ -70,7 +70,11 @@ after the second edge of its clock that samples its port low, and leaves it
 just after the second edge that samples the port high. A port that changes
 close to an edge can take one edge more. Each domain watches the other's
 reset through two more flops on its own clock. Each reset must be held low
-for at least eight core_clk cycles.
+for at least eight core_clk cycles. When both resets are asserted, their
+ports must be low together for at least eight core_clk cycles, and the
+receiver of the compressed stream must be reset with them. Otherwise
+core_rst_n may fall only eight or more core_clk cycles after cfg_rst_n
+rises.
 
 ===============================  ==================================================
 state                            from (just after) and to (just after)
@@ -106,7 +110,9 @@ Registers
 Addresses are byte addresses. Every register is 32 bits wide and accessed as
 a whole word (awaddr and araddr bits 1:0 are ignored). Unmapped addresses
 answer DECERR and change nothing. Writes to read-only registers answer OKAY
-and change nothing.
+and change nothing. Bits that the table does not name read as zero. A write
+changes a field only when the strobe of its byte is set, and ignores bits
+that the table does not name and RUN.
 
 =======  ==========  ======  ===================================================
 offset   name        access  fields
@@ -125,8 +131,8 @@ offset   name        access  fields
   unfinished, answers SLVERR and changes nothing. A write with wstrb bit 0
   clear answers OKAY and changes nothing. A read gives the last COUNT and RUN.
 - STATUS. TAKEN counts segments whose last beat was accepted, FINISHED
-  segments whose last packet has left, DROPPED dropped segments. A start
-  clears all three. A first segment after a core reset that is discarded
+  segments whose last packet has left, DROPPED dropped segments. DROPPED
+  counts a dropped segment when TAKEN counts it. A start clears all three. A first segment after a core reset that is discarded
   (implementation plan, Ingest and dropped segments) counts in none of them.
 - IRQ_STATUS. DONE is set when FINISHED reaches COUNT in a run. Writing a one
   to bit 0 (with wstrb bit 0) clears it. A start clears it too, and irq is
@@ -137,6 +143,11 @@ offset   name        access  fields
   clears ENABLE.
 - TABLE. Word *w* of the table at ``0x400 + 4w``. Writes honour the byte
   strobes. A write while RUN is set answers SLVERR and changes nothing.
+
+A read whose address handshake comes ten or more core_clk cycles after an
+event shows it. The events are the last beat of a segment accepted (TAKEN,
+DROPPED, and RUN once the last descriptor has been read), and the last word
+of a segment's last packet taken (FINISHED and DONE).
 
 Access rules
 ------------
@@ -209,7 +220,9 @@ defined in the implementation plan (Packets). Packets of one segment leave
 in order. Packets of different segments interleave in an order that depends
 on timing, so a receiver sorts them by the SEGMENT field.
 
-After a core reset that cut a packet, the abort words leave one at a time.
+After a core reset that cut a packet, the first abort word is offered at
+the first core_clk edge after the core domain leaves reset, and the abort
+words leave one at a time.
 The merger counts a taken word a cycle after its handshake, from its own
 register of m_cmp_tready, and offers the next abort word only then, so
 m_cmp_tvalid is low for at most one cycle between abort words. The abort

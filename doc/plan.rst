@@ -491,16 +491,18 @@ The payload length of a packet follows from its header alone: 64 words for
 a packet with LAST clear, and ``BYTES / 4 - 64 * PACKET`` words for the last
 packet.
 
-A core reset can cut a packet. As soon as the reset ends, and before any new
-header, the merger completes the cut packet with abort words
-(``0xFFFFFFFF``), one more than the words still owed, the last with tlast.
-The receiver therefore sees a packet longer than its header promises, which
-no good packet is, and drops it. A payload word can itself be
-``0xFFFFFFFF``, so a single abort word would not be enough. The merger keeps
-a packet-open flag (a header has gone out without its tlast) and the count
-of words still owed. Core reset clears neither. Both are cleared only while
-both domains are in reset together, which is how the block powers up. The
-receiver must therefore be reset whenever both domains are.
+A core reset can cut a packet. After the reset, and before any new header,
+the merger completes the cut packet with abort words (``0xFFFFFFFF``), the
+last with tlast. Abort words count against the words owed, so however many
+core resets cut the packet, it ends one word longer than its header
+promises. The receiver therefore sees a packet longer than its header
+promises, which no good packet is, and drops it. A payload word can itself
+be ``0xFFFFFFFF``, so a single abort word would not be enough. The merger
+keeps a packet-open flag (a header has gone out without its tlast) and the
+count of words still owed. A core reset alone clears neither. Both are
+cleared while the core domain is in reset and sees the cfg side in reset,
+which within the limits of Cowbird-ENC interface, section Resets, happens
+only when both are reset together.
 
 Descriptors and the run state
 -----------------------------
