@@ -61,10 +61,10 @@
       "+test=stalls +seed=1",
       "+test=fullbuffer",
       "+test=skew",
-      "+test=drops",
+      "+test=drops,lanes_busy",
       "+test=runstate",
       "+test=overlap",
-      "+test=core_reset",
+      "+test=core_reset,reset_access",
       "+test=resync",
       "+test=abort",
       "+test=cfg_reset"

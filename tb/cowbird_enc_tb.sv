@@ -127,6 +127,7 @@ module cowbird_enc_tb;
   string case_name = "";
   string stage = "power-up";
   longint unsigned cycle_limit = 100000;
+  longint unsigned test_start = 0;
   bit bench_live = 1'b0;
 
   function automatic void fail(input string message);
@@ -140,7 +141,7 @@ module cowbird_enc_tb;
   bit coding = 1'b0;
 
   always @(posedge core_clk) begin
-    if (cycle > cycle_limit) fail($sformatf("watchdog: no verdict after %0d core cycles", cycle_limit));
+    if (cycle > test_start + cycle_limit) fail($sformatf("watchdog: no verdict after %0d core cycles", cycle_limit));
     if (coding && cycle > last_progress + longint'(STALL_LIMIT)) fail($sformatf("watchdog: no beat or word moved for %0d core cycles", STALL_LIMIT));
   end
 
@@ -276,6 +277,7 @@ module cowbird_enc_tb;
   int run_count = 0;
   int segments_taken = 0;
   bit run_open = 1'b0;  // start sent and not all COUNT segments taken
+  longint unsigned first_beat_cycle [SEGMENT_LIMIT];  // cycle as read just before the handshake edge
 
   always @(negedge core_clk) begin
     if (core_in_reset() && s_coef_tready) fail("s_coef_tready is high during core reset");
@@ -299,6 +301,7 @@ module cowbird_enc_tb;
     if (bench_live && !core_in_reset() && s_coef_tvalid && s_coef_tready) begin
       if (!run_open) fail("a coefficient beat was accepted outside the run state or beyond COUNT");
       if (source_next >= source_end) fail("a coefficient beat beyond the run was accepted");
+      if (!source_tail && source_next == (source_segment == 0 ? 0 : segment_end[source_segment - 1])) first_beat_cycle[source_segment] = cycle;
       source_next++;
       if (source_tail) begin
         if (source_next == source_end) begin
@@ -382,10 +385,13 @@ module cowbird_enc_tb;
   int words_accepted = 0;
   longint unsigned finish_cycle [SEGMENT_LIMIT];
   realtime finish_time [SEGMENT_LIMIT];
+  longint unsigned last_header_cycle [SEGMENT_LIMIT];  // header of the segment's last packet
+  bit last_header_seen [SEGMENT_LIMIT];
 
   task automatic checker_clear(input int count);
     run_count = count;
     foreach (received[s]) received[s] = 0;
+    foreach (last_header_seen[s]) last_header_seen[s] = 1'b0;
     packet_open = 1'b0;
     packet_words = 0;
     finished_segments = 0;
@@ -419,6 +425,10 @@ module cowbird_enc_tb;
       packet_words = 0;
       packet_length = 0;
       packet_promise = word[31] ? 3 + int'(word[15:2]) - 64 * int'(word[23:16]) : 65;
+      if (word[31]) begin
+        last_header_cycle[segment] = cycle;
+        last_header_seen[segment] = 1'b1;
+      end
     end
     segment = packet_segment;
     position = segment_first[segment] + received[segment];
@@ -760,6 +770,62 @@ module cowbird_enc_tb;
   endtask
 
   // RUN CONTROL
+  // Bench state as at time zero, so that each test of a run starts as if alone
+  task automatic bench_clear();
+    bench_live = 1'b0;
+    stage = "power-up";
+    test_start = cycle;
+    cycle_limit = 100000;
+    last_progress = 0;
+    coding = 1'b0;
+    source_random = 32'h1234_5678;
+    sink_random = 32'h8765_4321;
+    cfg_random = 32'h0F1E_2D3C;
+
+    source_on = 1'b0;
+    source_held = 1'b0;
+    source_extra = 1'b0;
+    source_tail = 1'b0;
+    source_next = 0;
+    source_end = 0;
+    source_after = 0;
+    source_segment = 0;
+    source_gap_percent = 0;
+    source_gap_left = 0;
+    run_count = 0;
+    segments_taken = 0;
+    run_open = 1'b0;
+
+    sink_mode = SINK_ALWAYS;
+    sink_low_percent = 0;
+    sink_low_cycles = 0;
+    sink_high_cycles = 0;
+    sink_stretch_left = 0;
+    sink_random_left = 0;
+    sink_word_limit = NO_LIMIT;
+    sink_segment_limit = NO_LIMIT;
+    sink_waiting = 1'b0;
+    checker_clear(0);
+    packet_segment = 0;
+    abort_words = 0;
+    abort_received = 0;
+    abort_follow = 1'b0;
+    abort_idle = 0;
+    abort_idle_limit = -1;
+    abort_follow_idle = -1;
+    packet_length = 0;
+    packet_promise = 0;
+    pass_record = 1'b0;
+    pass_compare = 1'b0;
+    pass_compared = 0;
+
+    response_gap_percent = 0;
+    response_hold = 0;
+    core_writes = 0;
+    core_reads = 0;
+    run_started = 1'b0;
+  endtask
+
   task automatic power_up();
     stage = "power-up";
     core_rst_n = 1'b0;
@@ -1511,28 +1577,254 @@ module cowbird_enc_tb;
     expect_register(IRQ_STATUS, 32'h1, 32'h1);
   endtask
 
-  // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case (test_name)
-      "workload": case_name = "workload";
-      "mixed": case_name = "mixed";
-      "stalls": case_name = "short";
-      "fullbuffer": case_name = "pad";
-      "skew": case_name = "skew";
-      "drops": case_name = "drops";
-      "runstate": case_name = "short";
-      "core_reset": case_name = "short";
-      "cfg_reset": case_name = "short";
-      "overlap": case_name = "short";
-      "resync": case_name = "short";
-      "abort": case_name = "abort";
-      default: fail("unknown test");
-    endcase
-    void'($value$plusargs("case=%s", case_name));
-    load_case();
-    power_up();
+  // ACCESSES AT THE START OF A CORE RESET
+  // The offset of an access is the core_clk edge of its address handshake less the first edge
+  // that samples core_rst_n low.
+  localparam int OFFSET_FIRST = -5;
+  localparam int OFFSET_LAST = 5;
+  localparam int ACCESS_LEAD = 8;  // core cycles from a cfg_clk edge to the offer
+  localparam int RESET_CYCLES = 10;
+  localparam logic [11:0] SWEEP_ADDRESS = TABLE + 12'h028;
+  localparam logic [31:0] SWEEP_DATA = 32'h1234_5678;
 
+  longint unsigned address_handshake_cycle = 0;  // counted like first_beat_cycle
+  longint unsigned reset_low_cycle = 0;
+  int write_lead = 0;  // core_clk edges from the reference cfg_clk edge to the address handshake
+  int read_lead = 0;
+  int sweep_faults = 0;
+  string sweep_first_fault = "";
+
+  always @(posedge cfg_clk)
+    if ((s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready)) address_handshake_cycle <= cycle;
+
+  always @(posedge core_clk)
+    if (!core_rst_n && core_reset_edges == 0) reset_low_cycle <= cycle;
+
+  task automatic offered_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                output logic [1:0] response, output logic [31:0] read_data);
+    bit abandoned;
+
+    core_cycles(ACCESS_LEAD);
+    if (write) axil_write(address, write_data, 4'hF, response, abandoned);
+    else axil_read(address, read_data, response, abandoned);
+    if (abandoned) fail($sformatf("the access to %h was cut by a cfg reset", address));
+  endtask
+
+  // Lead with the slave idle and the core out of reset
+  task automatic measure_lead(input bit write, output int lead);
+    logic [1:0] response;
+    logic [31:0] data;
+    longint unsigned reference;
+
+    cfg_edge_point();
+    reference = cycle - 1;
+    offered_access(write, SWEEP_ADDRESS, table_memory[(SWEEP_ADDRESS - TABLE) / 4], response, data);
+    if (response !== OKAY) fail($sformatf("the access that measures the handshake lead answered %s", response_name(response)));
+    lead = int'(address_handshake_cycle - reference);
+  endtask
+
+  task automatic access_at_reset(input bit write, input logic [11:0] address, input int offset,
+                                 output logic [1:0] response, output logic [31:0] read_data);
+    int lead = write ? write_lead : read_lead;
+    int measured;
+    int waited = 0;
+
+    cfg_edge_point();
+    fork
+      offered_access(write, address, SWEEP_DATA, response, read_data);
+      begin
+        core_cycles(lead - 1 - offset);
+        cut_core();
+        core_cycles(RESET_CYCLES - RESET_ENTRY);
+      end
+    join
+    measured = int'(longint'(address_handshake_cycle) - longint'(reset_low_cycle));
+    if (measured != offset) fail($sformatf("the access was taken at offset %0d instead of %0d", measured, offset));
+    release_core();
+    while (abort_words > 0) begin
+      if (++waited > 400) fail("the abort words did not all come after the core reset");
+      core_cycles(1);
+    end
+  endtask
+
+  function automatic void sweep_fault(input string message);
+    $display("reset access: fits no order of events: %s", message);
+    if (sweep_faults == 0) sweep_first_fault = message;
+    sweep_faults++;
+  endfunction
+
+  // RUN is set up to the reset and the slave sees the core in reset after it, so the write is never done.
+  task automatic sweep_write(input int offset);
+    int word = (SWEEP_ADDRESS - TABLE) / 4;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] stored;
+
+    stage = $sformatf("TABLE write at offset %0d", offset);
+    source_load(1);
+    start_run(2);
+    while (segments_taken < 1) core_cycles(1);
+    expect_register(CONTROL, CONTROL_MASK, 32'h8000_0002);
+    access_at_reset(1'b1, SWEEP_ADDRESS, offset, response, data);
+    read_register(SWEEP_ADDRESS, OKAY, stored);
+    $display("reset access: TABLE write at offset %0d answered %s, the word reads %h", offset, response_name(response), stored);
+    if (response !== SLVERR || stored !== table_memory[word])
+      sweep_fault($sformatf("TABLE write with RUN set at offset %0d answered %s and left the word at %h, was %h",
+                            offset, response_name(response), stored, table_memory[word]));
+    if (stored !== table_memory[word]) write_register(SWEEP_ADDRESS, table_memory[word], OKAY);
+  endtask
+
+  // A read done before the reset shows the finished run, and one waiting across it gets SLVERR.
+  task automatic sweep_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input int offset);
+    logic [1:0] response;
+    logic [31:0] data;
+
+    stage = $sformatf("read of %h at offset %0d", address, offset);
+    run_case(1);
+    check_done(1, 0);
+    expect_register(CONTROL, CONTROL_MASK, 32'h1);
+    access_at_reset(1'b0, address, offset, response, data);
+    $display("reset access: read of %h at offset %0d answered %s with %h", address, offset, response_name(response), data);
+    if (!(response === SLVERR || (response === OKAY && (data & mask) === expected)))
+      sweep_fault($sformatf("read of %h at offset %0d answered %s with %h, was %h before the reset",
+                            address, offset, response_name(response), data, expected));
+    expect_register(address, mask, 32'h0);
+  endtask
+
+  task automatic test_reset_access();
+    cycle_limit = 200000;
+    stage = "table";
+    load_table();
+    stage = "handshake lead";
+    measure_lead(1'b1, write_lead);
+    measure_lead(1'b0, read_lead);
+    if (write_lead - 1 - OFFSET_LAST < 1 || read_lead - 1 - OFFSET_LAST < 1)
+      fail($sformatf("handshake leads of %0d and %0d edges are too short for the sweep", write_lead, read_lead));
+
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) sweep_write(offset);
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) sweep_read(STATUS, STATUS_MASK, status_word(1, 1, 0, 1'b0), offset);
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) sweep_read(CONTROL, CONTROL_MASK, 32'h1, offset);
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) sweep_read(IRQ_STATUS, 32'h1, 32'h1, offset);
+    stage = "sweep";
+    if (sweep_faults > 0)
+      fail($sformatf("%0d accesses at the start of a core reset fit no order of events, the first: %s", sweep_faults, sweep_first_fault));
+
+    stage = "run after the sweep";
+    run_case(segment_count);
+    check_done(segment_count, dropped_expected);
+  endtask
+
+  // INGEST WITH EVERY LANE BUSY
+  // A lane frees when its coding ends. The header of its segment's last packet carries the byte
+  // count, so it cannot leave earlier. With m_cmp_tready high it leaves at most the flush, the
+  // lane's own reorder buffer of 256 words and one packet of every other lane later, which is
+  // under 500 cycles with four lanes.
+  localparam int LANE_RELEASE_MARGIN = 600;
+  localparam int TAKEN_BOUND = 20;  // core cycles from the last beat of a run to the STATUS read
+
+  // Segments that surely still held their lanes when the first beat of this one was accepted
+  function automatic int lanes_held(input int segment);
+    int held = 0;
+
+    for (int s = 0; s < segment; s++)
+      if (!last_header_seen[s] || last_header_cycle[s] > first_beat_cycle[segment] + LANE_RELEASE_MARGIN) held++;
+    return held;
+  endfunction
+
+  // One good segment for each lane, then a short segment at once, and the next run's beats behind it
+  task automatic short_behind_busy_lanes(input int lanes, input int length);
+    int count = lanes + 1;
+    int first = segment_end[lanes - 1];
+    int position = segment_first[lanes];
+    int saved_end = segment_end[lanes];
+    int saved_words = segment_words[lanes];
+    logic [67:0] saved_beats [2];
+    logic [35:0] saved_expect [3];
+    logic [31:0] status;
+    int held;
+    int header_gap = -1;  // from the start of the short segment to the next last header
+
+    stage = $sformatf("segment of %0d beats behind %0d busy lanes", length, lanes);
+    foreach (saved_beats[i]) saved_beats[i] = beat_memory[first + i];
+    foreach (saved_expect[i]) saved_expect[i] = expect_memory[position + i];
+    for (int i = 0; i < length; i++) beat_memory[first + i][64] = i == length - 1;
+    segment_end[lanes] = first + length;
+
+    // dropped segment packet
+    segment_words[lanes] = 3;
+    expect_memory[position] = {4'd0, 1'b1, 7'(lanes), 8'd0, 16'd0};
+    expect_memory[position + 1] = {4'd0, 2'd2, 4'd15, 4'd15, 22'd0};
+    expect_memory[position + 2] = {4'd1, table_memory[2 * lanes]};
+
+    source_load(count);
+    source_extra = 1'b1;
+    start_run(count);
+    last_progress = cycle;
+    coding = 1'b1;
+    while (segments_taken < count) core_cycles(1);
+    core_cycles(TAKEN_BOUND);
+    read_register(STATUS, OKAY, status);
+    while (cycle < first_beat_cycle[lanes] + LANE_RELEASE_MARGIN) core_cycles(1);
+    held = lanes_held(lanes);
+    for (int s = 0; s < lanes; s++)
+      if (last_header_seen[s] && last_header_cycle[s] >= first_beat_cycle[lanes])
+        if (header_gap < 0 || int'(last_header_cycle[s] - first_beat_cycle[lanes]) < header_gap) header_gap = int'(last_header_cycle[s] - first_beat_cycle[lanes]);
+    $display("lanes busy: segment %0d of %0d beats started at core cycle %0d with %0d of %0d lanes surely held, %s, STATUS %h",
+             lanes, length, first_beat_cycle[lanes], held, lanes,
+             header_gap < 0 ? "no last header yet" : $sformatf("the next last header %0d cycles later", header_gap), status);
+    if (held >= lanes)
+      fail($sformatf("the first beat of segment %0d was accepted at core cycle %0d while all %0d lanes were busy",
+                     lanes, first_beat_cycle[lanes], lanes));
+    if ((status & 32'h8000_00FF) !== status_word(count, 0, 0, 1'b0))
+      fail($sformatf("STATUS is %h %0d core cycles after the last beat of the run was accepted", status, TAKEN_BOUND));
+    wait_finished(count);
+    check_done(count, 1);
+    source_extra = 1'b0;
+    for (int s = 0; s < lanes; s++)
+      if (last_header_cycle[s] <= first_beat_cycle[lanes - 1] + 511 + LANE_RELEASE_MARGIN)
+        fail($sformatf("segment %0d freed its lane too early for every lane to be busy behind the last good segment", s));
+
+    foreach (saved_beats[i]) beat_memory[first + i] = saved_beats[i];
+    foreach (saved_expect[i]) expect_memory[position + i] = saved_expect[i];
+    segment_end[lanes] = saved_end;
+    segment_words[lanes] = saved_words;
+  endtask
+
+  task automatic test_lanes_busy();
+    logic [31:0] info;
+    int lanes;
+
+    read_register(INFO, OKAY, info);
+    lanes = int'(info[3:0]);
+    if (segment_count <= lanes) fail($sformatf("the case has %0d segments for %0d lanes", segment_count, lanes));
+    stage = "table";
+    load_table();
+    short_behind_busy_lanes(lanes, 1);
+    short_behind_busy_lanes(lanes, 2);
+  endtask
+
+  // MAIN
+  function automatic string case_of(input string name);
+    case (name)
+      "workload": return "workload";
+      "mixed": return "mixed";
+      "stalls": return "short";
+      "fullbuffer": return "pad";
+      "skew": return "skew";
+      "drops": return "drops";
+      "runstate": return "short";
+      "core_reset": return "short";
+      "cfg_reset": return "short";
+      "overlap": return "short";
+      "resync": return "short";
+      "abort": return "abort";
+      "reset_access": return "short";
+      "lanes_busy": return "workload";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
@@ -1544,16 +1836,38 @@ module cowbird_enc_tb;
       "runstate": test_runstate();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
+      "reset_access": test_reset_access();
+      "lanes_busy": test_lanes_busy();
       "skew": begin
         cycle_limit = 150000;
         test_stream();
       end
       default: test_stream();
     endcase
+  endtask
 
-    stage = "end";
-    core_cycles(100);
-    $display("test %s: %0d segments, %0d words, core cycle %0d", test_name, finished_segments, words_accepted, cycle);
+  // A run can hold several tests separated by commas, each from its own power-up.
+  initial begin
+    string tests;
+    int first = 0;
+
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i < tests.len() && tests.getc(i) != ",") continue;
+      test_name = tests.substr(first, i - 1);
+      first = i + 1;
+      case_name = case_of(test_name);
+      if (case_name == "") fail("unknown test");
+      void'($value$plusargs("case=%s", case_name));
+      bench_clear();
+      load_case();
+      power_up();
+      run_test();
+
+      stage = "end";
+      core_cycles(100);
+      $display("test %s: %0d segments, %0d words, core cycle %0d", test_name, finished_segments, words_accepted, cycle);
+    end
     $display("BENCH PASS");
     $finish;
   end
