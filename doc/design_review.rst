@@ -29,7 +29,7 @@ and each finding names the test or run that covers it.
      - high
      - After three writes both toggles are 1. A core reset clears the copy and the third write repeats. A cfg reset clears the toggle while the core samples it and invents a write.
      - Handshake flops take their reset synchronously, each receiving copy follows its toggle while either domain is in reset, and the response waits for the core's acknowledge.
-     - Runs ``test=core_reset`` and ``test=cfg_reset``, each after an odd and an even number of writes, with an access right after the reset.
+     - Runs ``test=core_reset`` and ``test=cfg_reset``, each after an odd and an even number of writes, with an access right after the reset, and ``test=reset_access`` (a TABLE write and register reads with their handshake at each edge from five before to five after a core reset starts).
    * - DR-4
      - high
      - In shift the reset synchronizer flops carry scan data, and a 0 reaching the last stage resets the domain in mid-shift.
@@ -49,7 +49,7 @@ and each finding names the test or run that covers it.
      - medium
      - A fifth segment arrives with four descriptors loaded and is coded with a random descriptor. A table write meets a scheduler read with no defined winner.
      - A start with COUNT 1 to 128 sets the run state (others get SLVERR). s_coef_tready is low outside it, table writes during it get SLVERR, table reads wait behind scheduler reads.
-     - Run ``test=runstate`` (fifth segment, COUNT 0 and 129, table accesses during the run).
+     - Runs ``test=runstate`` (fifth segment, COUNT 0 and 129, table accesses during the run) and ``test=lanes_busy`` (a short segment right behind three that fill every lane is refused until a lane frees).
    * - DR-8
      - medium
      - Cells 0.66 mm2 and macros 1.035 mm2 give 52.95% of a 3.20 mm2 core. Scan replacement adds 0.094 mm2 after the outline is fixed, so the placed design reads 55.9%.
