@@ -264,7 +264,7 @@ checks the cycles of a single pair.
      - medium
      - The "about 30 cycles" named no run, and the measured lane time was not defined.
      - Lane sequence gives 25 to 39 cycles on the workload segments from the model's events, and defines the lane time as the bench measures it.
-     - ``test_added_cycles_of_the_workload_segments``, run ``test=workload`` (4,283.5 cycles a segment with three lanes, 12,850.5 per lane).
+     - ``test_added_cycles_of_the_workload_segments``, run ``test=workload`` (4,284.2 cycles a segment with three lanes, 12,852.6 per lane).
    * - PR-11
      - low
      - A decoder that counts a word complete once its bits are read skips a pad (C-15).
@@ -343,7 +343,7 @@ The cases and the tests that cover them:
      - ``test_decoder_counts_a_word_complete_as_the_encoder_does``
    * - C-16
      - Throughput of 12-plane segments.
-     - 25 to 39 added cycles on the workload segments, 12,850.5 cycles per lane measured.
+     - 25 to 39 added cycles on the workload segments, 12,852.6 cycles per lane measured.
      - ``test_added_cycles_of_the_workload_segments``, run ``test=workload``
 
 The model tests ran with ``make model-test`` (48 passed), and the bench with

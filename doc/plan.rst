@@ -906,6 +906,17 @@ the interleaver's write pick always equalled pending[0] (coder 0 is the
 lowest whenever it is pending), so that bit is now pending[0] itself. Sign-off's
 rtl check had failed on 19 RTL bits with no netlist register (run runD). The
 bench, coverage and mutants (same two survivors, both proved) pass on it.
+The fifth change (ea3c77f) mends two faults that the bench tests
+reset_access and lanes_busy found. The scheduler took a register access
+from the cfg side in the first cycle of a core reset, when its run state and
+counters had already cleared but the request had not, so a TABLE write with
+RUN set was done and register reads returned zeros, all with OKAY. The
+request is now taken only outside the core reset. Ingest set s_coef_tready
+from its skid buffer alone and took beats of a new segment while every lane
+was busy, so TAKEN and RUN waited thousands of cycles for a lane. A beat that
+needs a lane is now offered ready only while a lane is free, unclaimed and
+not wanted by a beat that waits in the stage or skid register. The workload
+segment takes 4,284.2 cycles instead of 4,283.5.
 The frozen RTL gives:
 
 ==========================================  ==============================
