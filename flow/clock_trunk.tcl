@@ -624,4 +624,36 @@ proc follow_moved_gates {} {
     global_connect
     utl::info FLW 979 "Clock gate buffers moved beside their gates: $moved; clones given a buffer: $cloned."
 }
+
+# GATE TREE ROOTS
+# The tree builder moves a clock gate towards the middle of its registers but
+# can leave the root buffer of the gate's own tree where the gate stood, so
+# the gate, whose one drive is the kit's weakest, drives a long wire: 256 um,
+# 0.91 ns of slew and 3.33 ns of insertion on lane 1 coder 0's byte clock in
+# run runY. A root buffer further than the given distance from its gate is
+# put beside the gate, and detailed placement legalizes it later.
+proc pull_gate_roots {distance} {
+    set block [ord::get_db_block]
+    set pulled 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [loads_of $net]
+        if {[llength $loads] != 1} continue
+        set root [[lindex $loads 0] getInst]
+        if {![string match clkbuf_* [$root getName]]} continue
+        lassign [inst_point $inst] gate_x gate_y
+        lassign [inst_point $root] root_x root_y
+        set gap [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+        if {$gap <= $distance} continue
+        set worst [expr {max($worst, $gap)}]
+        lassign [free_point $gate_x $gate_y] x y
+        $root setLocation [dbu $x] [dbu $y]
+        incr pulled
+    }
+    utl::info FLW 953 [format "Clock gate tree roots over %.0f um from their gate: %d put beside it (furthest %.0f um)." \
+        $distance $pulled $worst]
+}
 }

@@ -6,6 +6,7 @@ source $::env(FLOW_SDC)
 
 # GATES THAT THE TREE BUILDER MOVED OR CLONED (clock_trunk.tcl)
 clock_trunk::follow_moved_gates
+clock_trunk::pull_gate_roots 20.0
 # Moved cells leave the incremental estimate inconsistent (EST-0104 at the
 # next insert_buffer), so it is made again in full.
 estimate_parasitics -placement
