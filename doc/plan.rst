@@ -853,6 +853,11 @@ gated registers:
   ahead of each large gate moves beside its gate again, and a gate that the
   builder cloned gets a buffer and a balance group of its own
   (runs/clock-gates.rst).
+- The builder can leave the root buffer of a gate's own tree where the gate
+  stood before it moved, so the gate, of the kit's weakest drive, drives a
+  long wire (256 um and 3.33 ns of insertion in run runY). After the tree is
+  built, every gate tree root more than 20 um from its gate is put beside
+  it (runs/runY.rst).
 - After the tree is built, each of these groups is delayed to the mean
   arrival of the gated registers by sg13g2_buf_4 stages of about 0.13 ns.
 - cfg_clk gets its own trunk to its registers and is delayed the same way,

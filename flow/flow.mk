@@ -83,20 +83,28 @@ define reroute_open_nets
 endef
 
 # POST-ROUTE ECO
-# Two rounds of repair on the routed database, each timed on the parasitics
-# that sign-off extracts from the database it starts from (flow/eco.tcl),
-# each in a variant of its own. Round 1 (variant eco1) starts from the routed
-# database; its result is written as that variant's 6_final.odb, with no
-# report or GDS, only so that sign-off can extract it. Round 2 (variant eco)
-# is timed on that extraction, which holds the wires of round 1's buffers
-# that round 1 itself could not see, and the flow's own final report and GDS
-# stages run on its result. That is the base revision's final database,
-# which sign-off and the own checks judge.
+# Three rounds of repair on the routed database, each timed on the
+# parasitics that sign-off extracts from the database it starts from
+# (flow/eco.tcl), each in a variant of its own. Round 1 (variant eco1)
+# starts from the routed database, round 2 (eco2) from round 1's result.
+# Each writes its variant's 6_final.odb, with no report or GDS, only so that
+# sign-off can extract it, and so the next round sees the wires of its
+# buffers that it could not see itself. The flow's own final report and GDS
+# stages run on round 3's result (variant eco). That is the base revision's
+# final database, which sign-off and the own checks judge. Its last round
+# routes nets again with no extraction after it: in run runZ, with two
+# rounds, sign-off read -0.332 ns of setup where the round's view read
+# +0.071 ns, and a third round on that result (trial E30) read +0.066 ns.
 ECO1_VARIANT = eco1
 ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO1_VARIANT)
 ECO1_PARASITICS = $(FLOW_WORK)/pre-eco1
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO1_VARIANT)
+ECO2_VARIANT = eco2
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO2_VARIANT)
+ECO2_PARASITICS = $(FLOW_WORK)/pre-eco2
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO2_VARIANT)
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/cowbird_enc/$(ECO_VARIANT)
 ECO_PARASITICS = $(FLOW_WORK)/pre-eco
@@ -115,11 +123,20 @@ $(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	cp $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+$(ECO2_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	rm -rf $(ECO2_RESULTS) $(ECO2_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(ECO1_VARIANT) -j $(THREADS) --out $(ECO2_PARASITICS)
+	$(ECO2_ORFS) run RUN_SCRIPT=$(FLOW_SOURCES)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_BASE=$(ECO1_RESULTS) ECO_PARASITICS=$(ECO2_PARASITICS)/parasitics ECO_ROUND=2
+	$(call reroute_open_nets,$(ECO2_ORFS),$(ECO2_RESULTS))
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	cp $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO_RESULTS) $(ECO_PARASITICS)
-	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(ECO1_VARIANT) -j $(THREADS) --out $(ECO_PARASITICS)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D variant=$(ECO2_VARIANT) -j $(THREADS) --out $(ECO_PARASITICS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SOURCES)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_BASE=$(ECO1_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_ROUND=2
+		ECO_BASE=$(ECO2_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_ROUND=3
 	$(call reroute_open_nets,$(ECO_ORFS),$(ECO_RESULTS))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	# One ORFS target a call: under make -j the GDS step would start before
