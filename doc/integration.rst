@@ -194,12 +194,27 @@ The means, from which the port budgets count, lie within 4 ps of release
 1.0's at every corner.
 
 The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at
-the slow corner. On sign-off's parasitics both of runI's revisions meet
-them: 2.642 and 2.590 ns of insertion, and 0.494 and 0.442 ns between the
-earliest and the latest of both clocks' sinks. cfg_clk is balanced to
-core_clk: their means lie 0.11 ns apart at the slow corner. The project's own check
-(scripts/clock_tree.tcl) reads the flow's SPEF and counts the spread over
-both clocks; its figure for runI is in the README.
+the slow corner. cfg_clk is balanced to core_clk: their means lie 0.11 ns
+apart at the slow corner. The project's own check (scripts/clock_tree.tcl,
+``make check-clock-tree`` and, for the ECO revision, ``make
+check-eco-clock-tree``) reads sign-off's slow extraction of each revision
+and counts the spread over both clocks' sinks:
+
+================================  ===========  ===========  ====================
+database                          insertion    skew, both   verdict
+                                  core_clk     clocks
+================================  ===========  ===========  ====================
+runX base, tables above          2.680 ns     0.539 ns     passes
+runY base (ae092dc)               3.331 ns     1.260 ns     fails
+runY ECO revision                 3.327 ns     1.253 ns     fails
+runZ base (6515500)               2.545 ns     0.468 ns     passes
+================================  ===========  ===========  ====================
+
+runY's latest sinks are the byte registers of lane 1's coder 0, behind a
+clock gate that drove 256 um to the root of its own tree. Since 6515500 the
+flow puts every gate tree root beside its gate (Cowbird-ENC implementation
+plan, Clock tree), and runZ's base was built that way. No views were built
+from runY or runZ, so the tables above are still runX's.
 
 Ports
 -----

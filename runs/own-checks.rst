@@ -51,6 +51,14 @@ abort word timing (tb/cowbird_enc_tb.sv,  the mutant runs/trials/skid-abort-dela
 runs test=abort and test=core_reset)      a copy of the bench with ``ABORT_SPACING`` 0       3 cycles after the last abort word, 2 allowed;
                                                                                              low for 1 cycle between abort words, 0 allowed,
                                                                                              in both runs
+revision hold share and naming            ``HOLD_PATTERN='^eco_hold\d+$'``, base and ECO      FAIL hold-naming 621 of 621 delay cells not
+(scripts/eco_targets.tcl)                 databases of run runY as base and revision         named; with the default pattern, PASS 0 of 621
+clock tree on sign-off's extraction       no sign-off SPEF (an empty build)                  ``test -s ...slow_1p08V_125C.spef`` fails,
+(``make check-clock-tree``,                                                                  make exits non-zero
+``check-eco-clock-tree``)
+bench tests reset_access and lanes_busy   the RTL of da269eb, before the mend of ea3c77f     BENCH FAIL: TABLE write with RUN set at offset
+                                                                                             0 answered OKAY; the first beat of segment 3
+                                                                                             accepted while all 3 lanes were busy
 ========================================  =================================================  ===============================================
 
 The floorplan and constraint checks were run on the build of commit
@@ -76,3 +84,9 @@ applied to a copy, and on the unchanged RTL, where it passes
 The written-SDC check was run on the floorplan SDC of run clean-585ef88
 (fails) and on the six SDC files, synthesis to clock tree, of runs grt-repair1
 to route7, which share those stages (passes).
+
+The revision hold-naming and clock-tree rows were run on run runY's
+databases (ae092dc) while runY ran. On runY's ECO database and sign-off's
+extraction the clock-tree check read 3.331 ns of core_clk insertion and
+failed on its own, with no bad input (runs/runY.rst). The bench tests
+were run on da269eb's RTL with the tests of 4d275b9.

@@ -9,14 +9,53 @@ The clone was then fast-forwarded to ae092dc, whose rtl/, constraints/ and
 flow/ hooks are byte for byte those of ea3c77f (design.json gained two bench
 runs and flow/flow.mk the sign-off SPEF for the clock check, neither an input
 of a flow stage), and ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran
-there from 00:25 to @END@. Only the base's GDS merge was redone; every stage
+there from 00:25 to 03:01. Only the base's GDS merge was redone; every stage
 from synthesis to the post-route ECO stage was the one that ea3c77f had built.
 runY is therefore not a clean-clone run.
 
 Results
 -------
 
-@RESULTS@
+=================================  ====================  ====================
+figure (sign-off unless named)     base                  ECO revision
+=================================  ====================  ====================
+verdict                            SIGNOFF FAIL, 27      SIGNOFF OPEN, 28
+                                   passed, electrical    passed, electrical
+                                   failed                open (signoff/pending)
+setup at slow, func                +0.005 ns             +0.052 ns
+setup at slow, shift               +2.198 ns             +2.222 ns
+hold at fast                       +0.051 ns (40 ps)     +0.033 ns (60 ps)
+slew misses at slow                4 pins, one net,      6 pins, three clock
+                                   1.211 ns (1.2)        gate nets, 1.005 ns
+                                                         (0.8)
+DRC, LVS, equiv, rtl, gatesim      pass                  pass
+bench, coverage, mutants           pass (16 of 16)       pass
+IR drop, power                     0.164%, 68.3 mW       0.183%, 68.3 mW
+own clock check (sign-off SPEF)    fails, 3.331 ns,      fails, 3.327 ns,
+                                   skew 1.260 ns         skew 1.253 ns
+hold buffers                       621, 0.87%            631, 0.87%
+added and moved                                          787 and 689, 2.01%
+touched-instance list                                    differs from the
+                                                         committed one (E29's)
+=================================  ====================  ====================
+
+The base's other own checks passed: floorplan on the routed database,
+feed points, scan shift (8 chains of 964 to 965 flops, 4,825 shifts), the
+four-state reset check, the SDC written between stages, both mutant proofs
+and the cell count (61,305 cells at synthesis). Sign-off's bench passed 16
+of 16 runs with the new tests, and the workload figure is 4,284.17 cycles a
+segment (12,852.5 per lane against 13,000). The clone had no lock folder
+beside it, so sign-off's lock check read N/A. runs/runY-signoff.txt holds
+the statuses, the slew lines and the own checks' lines, and
+runs/signoff.csv the recorded figures of both revisions.
+
+The base's slew miss is one net of lane 0's coder 7: sg13g2_nand3_1
+``_777_`` drives 290 um to three gates. The ECO stage's last round read no
+slew miss in its own view (``After the detour rule: 0 slew``), and no
+extraction follows that round. The revision's four rounds mended every data
+net (2,889, 249, 75 and 21 cells changed by the rounds), so all six of its
+pins are clock-gate outputs, which the revision may not touch.
+eco/touched_instances.tsv is now runY's list.
 
 Clock gate tree roots
 ---------------------
@@ -62,12 +101,42 @@ own clock check, core_clk at slow        runY            runZ
 CTS database, placement estimate         2.529 ns        2.322 ns
 routed base, flow's SPEF                 3.182 ns        2.462 ns
 skew over both clocks, routed base       1.168 ns        0.454 ns
-@RUNZ_TABLE@
+routed base, sign-off's SPEF          3.331 ns        2.545 ns
+skew over both clocks, sign-off       1.260 ns        0.468 ns
 =======================================  ==============  ==============
 
-@RUNZ@
+runZ ran ``make cts`` from 00:33 and then ``make signoff-base THREADS=8``,
+in a build of its own seeded with runY's stages 1 to 3. Its sign-off: @RUNZ_VERDICT@
+electrical passed 19 of 19, and the worst clock-gate output slew read
+0.209 ns at slow. Setup failed at slow in func mode: -0.332 ns on lane 0's
+coder 5 fill_q[1] to words_reserved[9], 5 endpoints, 1.32 ns in all, where
+the last ECO round's own view had read +0.071 ns. On that path a
+sg13g2_nand4_1 drives 57 fF with 1.05 ns of slew.
+
+Trial E30 ran a third ECO round (flow/eco.tcl, ``ECO_ROUND=3``, variant
+eco3) by hand on runZ's final database, timed on runZ's sign-off
+extraction; 72 cells changed. ``signoff run --only
+parasitics,slack,electrical -D variant=eco3`` on its result:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 184 s
+    PASS  parasitics   3 of 3 items passed, 185 s
+    PASS  slack        39 of 39 items passed, 186 s
+
+with setup +0.066 ns at slow (func), +2.198 ns (shift), hold +0.052 ns at
+fast, and the own clock check 2.546 ns, skew 0.468 ns. Since 1c962c2
+``make eco`` runs three rounds (variants eco1, eco2 and eco).
 
 Not checked
 -----------
 
-@NOTCHECKED@
+- runY was not a clean clone: its flow stages were built at ea3c77f and its
+  sign-off ran at ae092dc, whose flow inputs are the same.
+- runZ ran the base only, from runY's placed database, with the gate-root
+  fix; no ECO revision was built on it.
+- E30 ran parasitics, slack and electrical only, by hand; its database had
+  no DRC, LVS or equivalence check.
+- Main's flow (three ECO rounds on a tree with the gate roots beside their
+  gates) has not run as a whole, so neither revision is signed off.
+- No views were built from runY, runZ or E30.

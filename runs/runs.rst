@@ -265,6 +265,17 @@ E28                    3ea8ecd     3      revision timing  +0.10     0         +
 E29                    3ea8ecd     3      revision timing  +0.10     0         +0.01   0         60,539 synth      fourth revision round on E28's result:
                                                                                                                    transition passes at 0.8 ns; parasitics,
                                                                                                                    timing, electrical only (eco-rounds.rst)
+runY                   ae092dc     3      whole sign-off   +0.01     0         +0.05   0         61,298 synth      mended RTL (ea3c77f), stages built at
+                                                                                                                   ea3c77f: base FAIL, 4 slew pins at
+                                                                                                                   1.211 ns; own clock check 3.331 ns;
+                                                                                                                   revision OPEN, 6 pins on clock gate
+                                                                                                                   nets (runY.rst)
+runZ                   6515500     3      base sign-off    -0.33     -1.32     +0.05   0         61,298 synth      gate tree roots beside their gates, from
+                                                                                                                   runY's placement: clock 2.545 ns,
+                                                                                                                   electrical passes, setup fails (runY.rst)
+E30                    6515500     3      base timing      +0.07     0         +0.05   0         61,298 synth      third ECO round by hand on runZ: setup,
+                                                                                                                   electrical and clock check pass;
+                                                                                                                   parasitics, slack, electrical only
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
