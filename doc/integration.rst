@@ -204,7 +204,7 @@ and counts the spread over both clocks' sinks:
 database                          insertion    skew, both   verdict
                                   core_clk     clocks
 ================================  ===========  ===========  ====================
-runX base, tables above          2.680 ns     0.539 ns     passes
+runX base, tables above           2.680 ns     0.539 ns     passes
 runY base (ae092dc)               3.331 ns     1.260 ns     fails
 runY ECO revision                 3.327 ns     1.253 ns     fails
 runZ base (6515500)               2.545 ns     0.468 ns     passes

@@ -101,13 +101,18 @@ own clock check, core_clk at slow        runY            runZ
 CTS database, placement estimate         2.529 ns        2.322 ns
 routed base, flow's SPEF                 3.182 ns        2.462 ns
 skew over both clocks, routed base       1.168 ns        0.454 ns
-routed base, sign-off's SPEF          3.331 ns        2.545 ns
-skew over both clocks, sign-off       1.260 ns        0.468 ns
+routed base, sign-off's SPEF             3.331 ns        2.545 ns
+skew over both clocks, sign-off          1.260 ns        0.468 ns
 =======================================  ==============  ==============
 
 runZ ran ``make cts`` from 00:33 and then ``make signoff-base THREADS=8``,
-in a build of its own seeded with runY's stages 1 to 3. Its sign-off: @RUNZ_VERDICT@
-electrical passed 19 of 19, and the worst clock-gate output slew read
+in a build of its own seeded with runY's stages 1 to 3. Its sign-off,
+whole, gave ``SIGNOFF FAIL cowbird_enc: 28 passed; failed: slack,
+record``. DRC (main and extra decks), LVS, equivalence, bench and the rest
+passed; the record check compared its figures with runX's runs/signoff.csv
+of that commit and failed on setup slack and on the excepted endpoints
+(27,630 against 27,464). The own clock check passed at 2.545 ns with 0.468
+ns of skew, electrical passed 19 of 19, and the worst clock-gate output slew read
 0.209 ns at slow. Setup failed at slow in func mode: -0.332 ns on lane 0's
 coder 5 fill_q[1] to words_reserved[9], 5 endpoints, 1.32 ns in all, where
 the last ECO round's own view had read +0.071 ns. On that path a
