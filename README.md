@@ -16,7 +16,7 @@ runY was `make signoff SIGNOFF_FLAGS=--record THREADS=8` with HOME an empty fold
 - ECO revision, runY: setup +0.052 ns, hold +0.033 ns (60 ps), DRC, LVS, frozen tree and the rest pass; electrical is open on the clock-gate nets, which the revision may not touch. Own targets pass (2.01% added and moved, hold buffers 0.87%, delay cells of every round counted); the clock check fails and the touched-instance list differed from the committed one, which is now runY's.
 - runZ (6515500, base only, from runY's placement): own clock check 2.545 ns and skew 0.468 ns on sign-off's extraction, electrical 19 of 19, setup -0.332 ns at slow on 5 endpoints; its whole base sign-off read `SIGNOFF FAIL`, 28 passed, slack and record failed (DRC, LVS and the rest passed).
 - E30 (a third ECO round on runZ's result): setup +0.066 ns, hold +0.052 ns, electrical 19 of 19, clock check 2.546 ns (parasitics, slack and electrical only).
-- CI (`.ci/run`, HOME empty) at 1c962c2 ran every step with no make error; its exit status was not kept.
+- CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in a clean clone of bd2eb7e (exit status 0, about 13 minutes).
 
 ### Base revision
 
