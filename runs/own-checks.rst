@@ -59,6 +59,8 @@ clock tree on sign-off's extraction       no sign-off SPEF (an empty build)     
 bench tests reset_access and lanes_busy   the RTL of da269eb, before the mend of ea3c77f     BENCH FAIL: TABLE write with RUN set at offset
                                                                                              0 answered OKAY; the first beat of segment 3
                                                                                              accepted while all 3 lanes were busy
+run-record excerpt (scripts/              a report.json with no checks; a path that does     ``error: ... no checks or no verdict``;
+run_statuses.py)                          not exist                                          ``error: ... No such file``; exit 1 each
 ========================================  =================================================  ===============================================
 
 The floorplan and constraint checks were run on the build of commit

@@ -276,6 +276,10 @@ runZ                   6515500     3      base sign-off    -0.33     -1.32     +
 E30                    6515500     3      base timing      +0.07     0         +0.05   0         61,298 synth      third ECO round by hand on runZ: setup,
                                                                                                                    electrical and clock check pass;
                                                                                                                    parasitics, slack, electrical only
+runAA                  b739f70     3      whole sign-off   +0.07     0         +0.05   0         61,298 synth      clean clone, gate roots beside their
+                                                                                                                   gates, three base ECO rounds: base
+                                                                                                                   PASS, revision PASS; clock 2.546 ns;
+                                                                                                                   release 1.1 (runAA.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route
