@@ -7,16 +7,12 @@ revisions with the same outline, pins and supply straps. This note gives
 what the chip must provide at the block's boundary and what it can rely on
 there.
 
-Figures taken from a layout are those of release 1.0, run runJ: a whole
-``make signoff`` from a clean clone of commit 1f068f2 (runs/release-1.0.rst),
-which built the routed, ECO and revision databases of run runI (commit
-5a5eeca, the same RTL and flow) bit for bit, so the figures of runI's
-views quoted below hold for release 1.0. The design is not signed off. In
-release 1.0 the base revision misses setup by 0.58 ns at the slow corner on
-27 endpoints of one lane's interleaver, and 79 pins exceed the slew limit at
-slow (8 SRAM data inputs at fast); the ECO revision's misses are in the
-README. The README lists each open item, and what main has changed since
-the release.
+Figures taken from a layout are those of run runAA: a whole ``make
+signoff`` from a clean clone of commit b739f70 (runs/runAA.rst), in which
+both revisions gave ``SIGNOFF PASS``, and whose databases the views below
+were built from. Release 1.1 is that commit and run (README). Where a
+figure comes from an earlier run, the text names it. The README lists what
+is open.
 
 Revisions
 ---------
@@ -57,8 +53,8 @@ The ECO revision's views go to build/views/revision/ with
 
 naming the SDC files that the revision's sign-off configuration reads. Both
 were built so on run runI's databases (and before on runD's), and since
-release 1.0 on the databases of runs runM (b076100), E19b (ba0bd5b) and
-runX (d561173); every Liberty check passed.
+release 1.0 on the databases of runs runM (b076100), E19b (ba0bd5b), runX
+(d561173) and runAA (b739f70); every Liberty check passed.
 
 =============================  ===================================================================
 file                           content
@@ -126,21 +122,22 @@ The top balances the wavelet block and the DMA against the insertion delay
 below. It is the arrival of the rising edge at every register and SRAM clock
 pin, counted from the clock port with its sg13g2_buf_4 driver, with
 propagated clocks, sign-off's parasitics of each corner and no derate
-(``make views-clocks`` for each revision, on run runI's databases of
-commit 5a5eeca). Port budgets count from the mean. The timing models give
-the insertion as write_timing_model computes it, without the port's driver.
+(``make views-clocks`` for each revision, on run runAA's databases of
+commit b739f70, both signed off). Port budgets count from the mean. The
+timing models give the insertion as write_timing_model computes it, without
+the port's driver.
 
 Base revision (engineering model):
 
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.148     2.317     2.642
-core_clk  typ_1p20V_25C     7,614  1.375     1.493     1.679
-core_clk  fast_1p32V_m40C   7,614  0.933     1.025     1.159
-cfg_clk   slow_1p08V_125C   109    2.184     2.210     2.445
-cfg_clk   typ_1p20V_25C     109    1.386     1.411     1.556
-cfg_clk   fast_1p32V_m40C   109    0.954     0.979     1.075
+core_clk  slow_1p08V_125C   7,616  2.078     2.291     2.546
+core_clk  typ_1p20V_25C     7,616  1.307     1.468     1.647
+core_clk  fast_1p32V_m40C   7,616  0.873     1.004     1.148
+cfg_clk   slow_1p08V_125C   109    2.172     2.201     2.390
+cfg_clk   typ_1p20V_25C     109    1.374     1.404     1.519
+cfg_clk   fast_1p32V_m40C   109    0.947     0.975     1.047
 ========  ================  =====  ========  ========  ========
 
 ECO revision (flight model):
@@ -148,53 +145,25 @@ ECO revision (flight model):
 ========  ================  =====  ========  ========  ========
 clock     corner            sinks  min (ns)  mean      max
 ========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.148     2.318     2.590
-core_clk  typ_1p20V_25C     7,614  1.375     1.492     1.651
-core_clk  fast_1p32V_m40C   7,614  0.935     1.026     1.152
-cfg_clk   slow_1p08V_125C   109    2.184     2.210     2.445
-cfg_clk   typ_1p20V_25C     109    1.386     1.410     1.556
-cfg_clk   fast_1p32V_m40C   109    0.954     0.979     1.074
+core_clk  slow_1p08V_125C   7,616  2.079     2.292     2.563
+core_clk  typ_1p20V_25C     7,616  1.308     1.469     1.648
+core_clk  fast_1p32V_m40C   7,616  0.873     1.007     1.149
+cfg_clk   slow_1p08V_125C   109    2.171     2.200     2.389
+cfg_clk   typ_1p20V_25C     109    1.373     1.404     1.519
+cfg_clk   fast_1p32V_m40C   109    0.946     0.974     1.046
 ========  ================  =====  ========  ========  ========
 
-Since release 1.0 the post-route ECO stages have changed, not the clock
-tree. On run runX's databases (commit d561173, ``make views`` and ``make
-views-clocks`` for each revision, the same way; every Liberty check
-passed) the insertion is:
-
-========  ================  =====  ========  ========  ========
-clock     corner            sinks  min (ns)  mean      max
-========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.141     2.319     2.680
-core_clk  typ_1p20V_25C     7,614  1.371     1.491     1.703
-core_clk  fast_1p32V_m40C   7,614  0.932     1.026     1.157
-cfg_clk   slow_1p08V_125C   109    2.182     2.207     2.406
-cfg_clk   typ_1p20V_25C     109    1.385     1.409     1.528
-cfg_clk   fast_1p32V_m40C   109    0.953     0.978     1.051
-========  ================  =====  ========  ========  ========
-
-in the base revision, and in the ECO revision:
-
-========  ================  =====  ========  ========  ========
-clock     corner            sinks  min (ns)  mean      max
-========  ================  =====  ========  ========  ========
-core_clk  slow_1p08V_125C   7,614  2.141     2.322     2.684
-core_clk  typ_1p20V_25C     7,614  1.371     1.493     1.705
-core_clk  fast_1p32V_m40C   7,614  0.934     1.027     1.156
-cfg_clk   slow_1p08V_125C   109    2.187     2.209     2.404
-cfg_clk   typ_1p20V_25C     109    1.384     1.410     1.527
-cfg_clk   fast_1p32V_m40C   109    0.953     0.979     1.050
-========  ================  =====  ========  ========  ========
-
-The latest sinks of runX are later than release 1.0's (2.680 against 2.642
-ns at slow in the base), because the last ECO round delays the clock of
-registers that capture a path with little margin by one clock buffer
-(useful skew). runX's ECO revision is not signed off (README).
-
-The means, from which the port budgets count, lie within 4 ps of release
-1.0's at every corner.
+Against release 1.0 (run runI, 7,614 core_clk sinks), the RTL mends of
+ea3c77f add two registers, and the tree puts each clock gate's tree root
+beside its gate (Cowbird-ENC implementation plan, Clock tree). The core_clk
+means are 26 ps earlier at slow (2.291 against 2.317 ns in the base), 25 ps
+at typical and 21 ps at fast; the cfg_clk means are within 9 ps. A top
+balanced to release 1.0's figures must take the new ones: the SDC counts
+each port budget from the mean that sign-off measures, so the block's
+budgets follow by themselves, but the top's own tree does not.
 
 The specification allows at most 2.7 ns of insertion and 0.6 ns of skew at
-the slow corner. cfg_clk is balanced to core_clk: their means lie 0.11 ns
+the slow corner. cfg_clk is balanced to core_clk: their means lie 0.09 ns
 apart at the slow corner. The project's own check (scripts/clock_tree.tcl,
 ``make check-clock-tree`` and, for the ECO revision, ``make
 check-eco-clock-tree``) reads sign-off's slow extraction of each revision
@@ -204,17 +173,17 @@ and counts the spread over both clocks' sinks:
 database                          insertion    skew, both   verdict
                                   core_clk     clocks
 ================================  ===========  ===========  ====================
-runX base, tables above           2.680 ns     0.539 ns     passes
+runX base (d561173)               2.680 ns     0.539 ns     passes
 runY base (ae092dc)               3.331 ns     1.260 ns     fails
 runY ECO revision                 3.327 ns     1.253 ns     fails
-runZ base (6515500)               2.545 ns     0.468 ns     passes
+runAA base (b739f70)              2.546 ns     0.468 ns     passes
+runAA ECO revision                2.563 ns     0.484 ns     passes
 ================================  ===========  ===========  ====================
 
-runY's latest sinks are the byte registers of lane 1's coder 0, behind a
+runY's latest sinks were the byte registers of lane 1's coder 0, behind a
 clock gate that drove 256 um to the root of its own tree. Since 6515500 the
-flow puts every gate tree root beside its gate (Cowbird-ENC implementation
-plan, Clock tree), and runZ's base was built that way. No views were built
-from runY or runZ, so the tables above are still runX's.
+flow puts every gate tree root beside its gate, and runAA was built that
+way.
 
 Ports
 -----
@@ -282,9 +251,9 @@ Scan and test
   synchronizer passes its port straight through, and the tester holds both
   reset ports high for the whole test.
 - scan_en at 1 shifts every chain and opens every clock gate.
-- Eight chains run from scan_in[i] to scan_out[i], with 938 or 939 flops
-  each and every flop of the block on one (7,506 in clean-585ef88). The
-  final netlist gives their order.
+- Eight chains run from scan_in[i] to scan_out[i], with 964 or 965 flops
+  each and every flop of the block on one (7,715 in run runAA). The final
+  netlist gives their order.
 - In shift the tester drives one 20 MHz clock into both clock ports. It
   drives the inputs and strobes the outputs within 10 ns of the shift edge.
 
