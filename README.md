@@ -14,7 +14,7 @@ Base revision's final database of run `runAA` (commit b739f70, after its post-ro
 - ECO revision: `SIGNOFF PASS cowbird_enc_eco: 30 passed` (frozen logic and tree, DRC with both decks, LVS, electrical 19 of 19 at 0.8 ns, slack 39 of 39 with 60 ps of hold uncertainty and the rest).
 - Own checks: all pass but one. The base's clock check, hold buffers, floorplan on the routed database, feed points, scan shift, four-state reset, written SDC, mutant proofs and cell count pass, as do the revision's targets and clock check. The revision's touched-instance check failed, as it must after a new base: runAA's list differed from the one committed before it (runY's), and the committed list is now runAA's. So `make signoff` exited 1 on that check alone.
 - Release runs, `signoff run CONFIG --release -j 6` in the same clone, the base's after its whole sign-off and the revision's while its whole sign-off ran (the command leaves out the extra decks for a block of this size): base `SIGNOFF PASS cowbird_enc: 30 passed` (record compared with runAA's figures and passed); ECO revision `SIGNOFF PASS cowbird_enc_eco: 31 passed`. It ran alongside the revision's whole sign-off, so its record check compared with runY's revision figures, which runAA's `--record` later replaced in runs/signoff.csv..
-- CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in clean clones of b739f70 (exit status 0) and of c91738a (exit status 0, 09:13 to 09:23).
+- CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in clean clones of b739f70 (exit status 0) and of c91738a (exit status 0, 09:13 to 09:36).
 
 **Release 1.1 is commit b739f70, run `runAA`.** It carries the RTL mends of ea3c77f (doc/plan.rst, RTL freeze): a register access in the first cycle of a core reset is no longer carried out on cleared state, and ingest no longer takes beats of a new segment while no lane is free. Release 1.0 is commit 1f068f2, run `runJ` (runs/release-1.0.rst), which was not signed off. runs/signoff.csv holds runAA's recorded figures for both revisions, and runs/runAA-signoff.txt each sign-off's statuses, notes and figures.
 
