@@ -63,7 +63,7 @@ own-checks: check-clock-tree check-hold-buffers check-final-floorplan power-sour
 	mutant-proofs cell-budget
 
 # CONTINUOUS INTEGRATION
-ci: model-test function mutant-proofs reset-x place cell-budget check-written-sdc early check-floorplan
+ci: model-test function mutant-proofs reset-x place cell-budget check-written-sdc early check-floorplan check-strict-antenna-cases
 
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
@@ -72,20 +72,29 @@ early:
 # The base revision is the routed database after the post-route ECO stage.
 # Once that exists, the base revision's sign-off and the ECO revision (its
 # build, sign-off and own checks) run side by side: each sign-off is about two
-# hours, most of it the rule decks. The own checks run after them. Every
-# check runs even when sign-off or another check fails, and any failure fails
-# the target. SIGNOFF_FLAGS passes flags to both whole sign-off runs, such as
-# --record for the run whose figures runs/signoff.csv keeps.
+# hours, most of it the rule decks. The antenna check on each revision's GDS
+# runs beside them, as soon as that GDS is written. The other own checks run
+# after them. Every check runs even when sign-off or another check fails, and
+# any failure fails the target. SIGNOFF_FLAGS passes flags to both whole
+# sign-off runs, such as --record for the run whose figures runs/signoff.csv
+# keeps.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base
+.PHONY: signoff-base strict-antenna-base strict-antenna-revision
 
 signoff-base: eco
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+strict-antenna-base: eco
+	$(MAKE) --no-print-directory check-strict-antenna
+
+strict-antenna-revision: eco-revision
+	$(MAKE) --no-print-directory check-eco-strict-antenna
+
 signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-base signoff-revision strict-antenna-base strict-antenna-revision \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

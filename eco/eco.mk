@@ -30,10 +30,11 @@ REVISION2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION2_VARIANT)
 REVISION3_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCES)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(REVISION3_VARIANT)
-REVISION_SCRIPTS = eco/revision.tcl flow/eco_rules.tcl flow/eco_route.tcl flow/eco_reroute.tcl scripts/open_nets.py
+REVISION_SCRIPTS = eco/revision.tcl flow/eco_rules.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/sram_diodes.tcl \
+	scripts/open_nets.py
 
 .PHONY: eco-constraints eco-revision eco-touched eco-checks check-eco-targets check-eco-touched check-eco-clock-tree \
-	signoff-revision
+	check-eco-strict-antenna signoff-revision
 
 # CONSTRAINTS
 # The patch must apply exactly: a base SDC that has moved under it stops here.
@@ -138,6 +139,11 @@ check-eco-clock-tree: $(REVISION_SDC)
 	test -s $(REVISION_SIGNOFF_SPEF)
 	FLOW_ODB=$(REVISION_RESULTS)/6_final.odb SPEF=$(REVISION_SIGNOFF_SPEF) FLOW_SDC=$(REVISION_COPY)/constraints/func.sdc \
 		$(FLOW_OPENROAD) -log $(REVISION_LOGS)/check_clock_tree.log scripts/clock_tree.tcl
+
+# ANTENNAS ON THE GDS, as the base's (flow/flow.mk)
+check-eco-strict-antenna:
+	$(PYTHON) scripts/strict_antenna.py $(REVISION_RESULTS)/6_final.gds cowbird_enc $(REVISION_LOGS)/strict_antenna \
+		--threads $(STRICT_ANTENNA_THREADS)
 
 eco-checks: check-eco-targets check-eco-touched check-eco-clock-tree
 

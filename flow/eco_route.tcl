@@ -7,6 +7,14 @@
 # global routing), and a locked cell that breaks the padding stops the placer
 # (DPL-0033).
 set block [ord::get_db_block]
+
+# ANTENNA DIODES AT THE SRAMS
+# A pin at an SRAM that the round put on a new net, such as the input of a
+# buffer beside an SRAM output, gets its diode here (flow/sram_diodes.tcl),
+# and is legalized with the round's other new cells.
+source [file join [file dirname [info script]] sram_diodes.tcl]
+place_sram_diodes ${::eco_name}_sram_diode
+
 set locked {}
 # Buffers that the rules put into openings beside their drivers
 # (flow/eco_rules.tcl, OPENINGS) are locked too where they are. One that
@@ -116,6 +124,7 @@ if {[info exists ::eco_replace_far] && $::eco_replace_far} {
     utl::info FLW 937 "$far cells moved over 20 um by the legalizer, $placed_again of them placed again in openings."
 }
 utl::info FLW 990 "Placement violations [check_placement -verbose]."
+report_sram_diodes
 
 # TOUCHED NETS
 # Every net on a new, resized or moved cell loses its wire, so that the

@@ -9,7 +9,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOW_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: flow-synth flow-floorplan place detail-place cts global-route grt-timing route check-constraints check-floorplan \
-	check-clock-tree check-hold-buffers check-final-floorplan power-sources layout-image final eco
+	check-clock-tree check-hold-buffers check-final-floorplan power-sources layout-image final eco check-strict-antenna \
+	check-strict-antenna-cases
 
 # INPUTS
 # The flow reads a mirror of the sources that rsync updates by content, so a
@@ -20,10 +21,13 @@ MIRROR := $(shell mkdir -p $(FLOW_SOURCES) && rsync -rc --delete rtl constraints
 ifneq ($(MIRROR),ok)
 $(error the flow's source mirror in $(FLOW_SOURCES) could not be updated)
 endif
+# The hooks of the clock tree stage clear it and the stages after it, and
+# those of global routing clear only global routing and what follows.
 LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl clock_trunk.tcl cts_repair.tcl clock_fanout.tcl \
-	gate_repair.tcl grt_setup.tcl)
+	gate_repair.tcl)
+GRT_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,grt_setup.tcl sram_diodes.tcl eco_rules.tcl)
 FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl %/eco.tcl %/eco_rules.tcl %/eco_route.tcl %/eco_reroute.tcl \
-	%/useful_skew.tcl $(LATE_HOOKS) \
+	%/useful_skew.tcl $(LATE_HOOKS) $(GRT_HOOKS) \
 	$(wildcard $(FLOW_SOURCES)/flow/views_*.tcl),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))
 
 $(FLOW_WORK)/settings.stamp: $(FLOW_SOURCES)/flow/config.mk
@@ -37,6 +41,10 @@ $(FLOW_WORK)/hooks.stamp: $(FLOW_WORK)/settings.stamp $(FLOW_HOOKS)
 
 $(FLOW_WORK)/late.stamp: $(FLOW_WORK)/hooks.stamp $(FLOW_SOURCES)/flow/late_stages.mk $(LATE_HOOKS)
 	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+$(FLOW_WORK)/grt.stamp: $(FLOW_WORK)/late.stamp $(GRT_HOOKS)
+	rm -f $(FLOW_RESULTS)/[5-6]_*
 	touch $@
 
 # STAGES
@@ -59,13 +67,13 @@ detail-place: $(FLOW_WORK)/hooks.stamp
 cts: $(FLOW_WORK)/late.stamp
 	$(ORFS) cts
 
-global-route: $(FLOW_WORK)/late.stamp
+global-route: $(FLOW_WORK)/grt.stamp
 	$(ORFS) grt
 
-route: $(FLOW_WORK)/late.stamp
+route: $(FLOW_WORK)/grt.stamp
 	$(ORFS) route
 
-final: $(FLOW_WORK)/late.stamp
+final: $(FLOW_WORK)/grt.stamp
 	$(ORFS) finish
 
 # OPEN NETS AFTER AN ECO
@@ -112,7 +120,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SCRIPTS = $(FLOW_SOURCES)/flow/eco.tcl $(FLOW_SOURCES)/flow/eco_rules.tcl $(FLOW_SOURCES)/flow/eco_route.tcl \
 	$(FLOW_SOURCES)/flow/eco_reroute.tcl $(FLOW_SOURCES)/flow/useful_skew.tcl \
-	$(FLOW_SOURCES)/flow/gate_repair.tcl scripts/open_nets.py
+	$(FLOW_SOURCES)/flow/gate_repair.tcl $(FLOW_SOURCES)/flow/sram_diodes.tcl scripts/open_nets.py
 
 $(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(ECO1_RESULTS) $(ECO1_PARASITICS)
@@ -197,6 +205,28 @@ check-final-floorplan:
 power-sources:
 	openroad -no_splash -python scripts/power_sources.py $(FINAL_ODB) --output $(FINAL_RESULTS)/power_sources.toml
 	cmp $(FINAL_RESULTS)/power_sources.toml signoff/cowbird_enc.sources.toml
+
+# ANTENNAS ON THE GDS
+# The kit's antenna rules on the final GDS, with the SRAMs' own layout, a
+# diode or driver counted only from the metal that joins it
+# (scripts/strict_antenna.py). The cases are three small layouts whose
+# verdicts are known: the check must fail the two without a diode joined
+# below the plate and pass the one with it.
+STRICT_ANTENNA_THREADS ?= 4
+ANTENNA_CASES = $(FLOW_WORK)/antenna-cases
+
+check-strict-antenna:
+	$(PYTHON) scripts/strict_antenna.py $(FINAL_RESULTS)/6_final.gds cowbird_enc $(FLOW_LOGS)/strict_antenna \
+		--threads $(STRICT_ANTENNA_THREADS)
+
+check-strict-antenna-cases:
+	rm -rf $(ANTENNA_CASES)
+	$(PYTHON) scripts/antenna_cases.py $(ANTENNA_CASES)
+	! $(PYTHON) scripts/strict_antenna.py $(ANTENNA_CASES)/bare.gds TOP $(ANTENNA_CASES)/bare --threads 1
+	grep -q '^    FAIL: .* sum_m1_m2 401.4$$' $(ANTENNA_CASES)/bare/strict_antenna.txt
+	$(PYTHON) scripts/strict_antenna.py $(ANTENNA_CASES)/diode_m1.gds TOP $(ANTENNA_CASES)/diode_m1 --threads 1
+	! $(PYTHON) scripts/strict_antenna.py $(ANTENNA_CASES)/diode_m3.gds TOP $(ANTENNA_CASES)/diode_m3 --threads 1
+	grep -q '^    FAIL: .* sum_m1_m2 401.4$$' $(ANTENNA_CASES)/diode_m3/strict_antenna.txt
 
 # LAYOUT PICTURE
 layout-image:
