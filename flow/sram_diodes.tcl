@@ -16,7 +16,7 @@
 #    the pin on the side that the pins face;
 #  - a gate that an SRAM drives: at the gate.
 # Each diode goes into an opening near its place, made by shifting movable
-# cells sideways (eco_find_opening, flow/eco_rules.tcl): within 20 um in the
+# cells sideways (as eco_find_opening, flow/eco_rules.tcl): within 20 um in the
 # three rows either side, or else within 50 um in the eight rows either
 # side; where none is found the legalizer places it. Registers and other
 # cells on clock nets do not move, and the rows at the SRAMs' pin edges hold
@@ -45,7 +45,7 @@ set ::sram_diode_master sg13g2_antennanp
 # openings are sought within 20 um of the place, in the three rows either
 # side, and then within 50 um, in eight rows either side (flow/eco_rules.tcl)
 set ::sram_diode_openings {20 3 50 8}
-if {[info commands eco_find_opening] eq ""} {
+if {[info commands eco_row_openings] eq ""} {
     source [file join [file dirname [info script]] eco_rules.tcl]
 }
 set ::sram_diode_reach_macro 90.0
@@ -75,14 +75,86 @@ proc sram_diode_nearest {net x y} {
     return $best
 }
 
+# OPENINGS
+# eco_find_opening (flow/eco_rules.tcl) reads every cell of the block for
+# each opening, 22 minutes for 2,219 diodes (trial D3, runs/antenna.rst).
+# The search below is the same, on the rows and the cells indexed once by
+# row: a shifted cell stays in its row, and each new diode joins its row.
+proc sram_diode_index {} {
+    set block [ord::get_db_block]
+    set ::sram_diode_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set ::sram_diode_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::sram_diode_rows [list $row [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}] [$box dy]]
+    }
+    set ::sram_diode_blocks {}
+    array unset ::sram_diode_cells
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend ::sram_diode_blocks $inst
+        } else {
+            sram_diode_index_add $inst
+        }
+    }
+}
+proc sram_diode_index_add {inst} {
+    lappend ::sram_diode_cells([expr {[[$inst getBBox] yMin] / $::sram_diode_row_height}]) $inst
+}
+# As eco_find_opening with one master: {master place row moves} or {}
+proc sram_diode_find_opening {x y master limit_um exclude rows_around} {
+    set limit [ord::microns_to_dbu $limit_um]
+    set lo [expr {$x - $limit}]
+    set hi [expr {$x + $limit}]
+    set rh $::sram_diode_row_height
+    set rows {}
+    foreach entry $::sram_diode_rows {
+        lassign $entry row rx0 rx1 ry dy
+        if {$x < $rx0 || $x >= $rx1} continue
+        if {abs($ry - $y) > $rows_around * $dy} continue
+        lappend rows $row
+    }
+    set occupants {}
+    set candidates $::sram_diode_blocks
+    for {set k [expr {($y - ($rows_around + 2) * $rh) / $rh}]} {$k <= ($y + ($rows_around + 1) * $rh) / $rh} {incr k} {
+        if {[info exists ::sram_diode_cells($k)]} {
+            lappend candidates {*}$::sram_diode_cells($k)
+        }
+    }
+    foreach other $candidates {
+        if {$other eq $exclude} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= $lo || [$box xMin] >= $hi} continue
+        if {[$box yMax] < $y - ($rows_around + 1) * $rh || [$box yMin] > $y + ($rows_around + 1) * $rh} continue
+        lappend occupants [list [$box xMin] [$box xMax] $other]
+    }
+    set best {}
+    foreach row $rows {
+        foreach opening [eco_row_openings $row $occupants $x $y $lo $hi [$master getWidth]] {
+            if {[lindex $opening 0] > $limit} continue
+            if {![llength $best] || [lindex $opening 0] < [lindex $best 0] \
+                || ([lindex $opening 0] == [lindex $best 0] && [llength [lindex $opening 2]] < [llength [lindex $best 2]])} {
+                set best $opening
+            }
+        }
+    }
+    if {![llength $best]} {
+        return {}
+    }
+    lassign $best cost place moves row
+    return [list [$master getName] $place $row $moves]
+}
+
 # Every pin that must have a diode beside it: {iterm net x y reach kind}, the
 # place in dbu where a new diode goes.
 proc sram_diode_sites {} {
     set block [ord::get_db_block]
-    lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-    set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-    # out to the middle of the first row beyond the halo
-    set out [ord::microns_to_dbu [expr {$halo_y + $row_height / 2.0}]]
+    # rows as {xMin xMax yMin yMax}, for the first row beyond each pin edge
+    set rows {}
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        lappend rows [list [$rbox xMin] [$rbox xMax] [$rbox yMin] [$rbox yMax]]
+    }
     set sites {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -95,11 +167,28 @@ proc sram_diode_sites {} {
                 if {!$found} {
                     utl::error FLW 940 "SRAM pin [$iterm getName] has no shape."
                 }
-                if {$y - [$box yMin] < [$box yMax] - $y} {
-                    set y [expr {[$box yMin] - $out}]
-                } else {
-                    set y [expr {[$box yMax] + $out}]
+                # the middle of the nearest row beyond the edge that the pin
+                # faces, over the pin (the rows stop at the halo)
+                set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
+                set best {}
+                foreach r $rows {
+                    lassign $r rx0 rx1 ry0 ry1
+                    if {$x < $rx0 || $x >= $rx1} continue
+                    if {$below} {
+                        if {$ry1 > [$box yMin]} continue
+                        set gap [expr {[$box yMin] - $ry1}]
+                    } else {
+                        if {$ry0 < [$box yMax]} continue
+                        set gap [expr {$ry0 - [$box yMax]}]
+                    }
+                    if {![llength $best] || $gap < [lindex $best 0]} {
+                        set best [list $gap [expr {($ry0 + $ry1) / 2}]]
+                    }
                 }
+                if {![llength $best]} {
+                    utl::error FLW 947 "SRAM pin [$iterm getName] has no row beyond its edge."
+                }
+                set y [lindex $best 1]
                 lappend sites [list $iterm $net $x $y $::sram_diode_reach_macro input]
             } elseif {[$iterm isOutputSignal]} {
                 foreach load [$net getITerms] {
@@ -121,6 +210,7 @@ proc place_sram_diodes {prefix} {
     if {$master eq "NULL"} {
         utl::error FLW 941 "No master $::sram_diode_master."
     }
+    sram_diode_index
     set made 0
     set opened 0
     set shifted 0
@@ -144,7 +234,7 @@ proc place_sram_diodes {prefix} {
         [$diode findITerm A] connect $net
         set opening {}
         foreach {limit rows} $::sram_diode_openings {
-            set opening [eco_find_opening $x $y [list $::sram_diode_master] $limit $diode $rows]
+            set opening [sram_diode_find_opening $x $y $master $limit $diode $rows]
             if {[llength $opening]} break
         }
         if {[llength $opening]} {
@@ -154,6 +244,7 @@ proc place_sram_diodes {prefix} {
             $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $diode setPlacementStatus PLACED
         }
+        sram_diode_index_add $diode
         incr made
         if {$kind eq "input"} {
             incr inputs
