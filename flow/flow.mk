@@ -25,7 +25,7 @@ endif
 # those of global routing clear only global routing and what follows.
 LATE_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,cts_setup.tcl clock_trunk.tcl cts_repair.tcl clock_fanout.tcl \
 	gate_repair.tcl)
-GRT_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,grt_setup.tcl sram_diodes.tcl eco_rules.tcl)
+GRT_HOOKS = $(addprefix $(FLOW_SOURCES)/flow/,grt_setup.tcl grt_diodes.tcl sram_diodes.tcl eco_rules.tcl)
 FLOW_HOOKS = $(filter-out %/check_constraints.tcl %/image.tcl %/eco.tcl %/eco_rules.tcl %/eco_route.tcl %/eco_reroute.tcl \
 	%/useful_skew.tcl $(LATE_HOOKS) $(GRT_HOOKS) \
 	$(wildcard $(FLOW_SOURCES)/flow/views_*.tcl),$(wildcard $(FLOW_SOURCES)/flow/*.tcl))

@@ -21,13 +21,3 @@ foreach inst [[ord::get_db_block] getInsts] {
         set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
     }
 }
-
-# ANTENNA DIODES AT THE SRAMS
-# Each SRAM input and each gate that an SRAM drives gets a diode beside it
-# (flow/sram_diodes.tcl), legalized with the other cells where they stand.
-source [file join [file dirname [info script]] sram_diodes.tcl]
-place_sram_diodes sram_diode
-global_connect
-detailed_placement
-utl::info FLW 946 "Placement violations after the SRAM diodes: [check_placement -verbose]."
-report_sram_diodes

@@ -30,6 +30,7 @@ export TNS_END_PERCENT = 100
 # repair did not finish in 50 minutes. The routed design is repaired after
 # detailed routing instead (make eco), once that stage routes cleanly.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_diodes.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -1,5 +1,5 @@
 # ANTENNA DIODES AT THE SRAMS
-# Sourced by flow/grt_setup.tcl before global routing, and by
+# Sourced by flow/grt_diodes.tcl at the end of global routing, and by
 # flow/eco_route.tcl in every post-route round before legalization.
 #
 # An SRAM input's gate carries the macro's own wire as well as the wire
@@ -165,7 +165,7 @@ proc sram_diode_sites {} {
             if {[$iterm isInputSignal]} {
                 lassign [$iterm getAvgXY] found x y
                 if {!$found} {
-                    utl::error FLW 940 "SRAM pin [$iterm getName] has no shape."
+                    utl::error FLW 1001 "SRAM pin [$iterm getName] has no shape."
                 }
                 # the middle of the nearest row beyond the edge that the pin
                 # faces, over the pin (the rows stop at the halo)
@@ -186,7 +186,7 @@ proc sram_diode_sites {} {
                     }
                 }
                 if {![llength $best]} {
-                    utl::error FLW 947 "SRAM pin [$iterm getName] has no row beyond its edge."
+                    utl::error FLW 1008 "SRAM pin [$iterm getName] has no row beyond its edge."
                 }
                 set y [lindex $best 1]
                 lappend sites [list $iterm $net $x $y $::sram_diode_reach_macro input]
@@ -208,7 +208,7 @@ proc place_sram_diodes {prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::sram_diode_master]
     if {$master eq "NULL"} {
-        utl::error FLW 941 "No master $::sram_diode_master."
+        utl::error FLW 1002 "No master $::sram_diode_master."
     }
     sram_diode_index
     set made 0
@@ -252,7 +252,7 @@ proc place_sram_diodes {prefix} {
             incr gates
         }
     }
-    utl::info FLW 942 "$made SRAM antenna diodes made ($inputs at SRAM inputs, $gates at gates that SRAMs drive),\
+    utl::info FLW 1003 "$made SRAM antenna diodes made ($inputs at SRAM inputs, $gates at gates that SRAMs drive),\
  $opened of them in openings ($shifted cells shifted), the rest left to the legalizer."
     return $made
 }
@@ -273,7 +273,7 @@ proc report_sram_diodes {} {
         incr count
         if {$d < 0 || $d > $reach} {
             incr missing
-            utl::warn FLW 943 [format "%s (%s) has no diode within %.0f um (nearest %.1f um)." \
+            utl::warn FLW 1004 [format "%s (%s) has no diode within %.0f um (nearest %.1f um)." \
                 [$iterm getName] $kind $reach $d]
             continue
         }
@@ -281,10 +281,10 @@ proc report_sram_diodes {} {
             set worst [list $d [$iterm getName]]
         }
     }
-    utl::info FLW 944 [format "%d pins at the SRAMs have a diode within reach; farthest %.1f um (%s)." \
+    utl::info FLW 1005 [format "%d pins at the SRAMs have a diode within reach; farthest %.1f um (%s)." \
         [expr {$count - $missing}] {*}$worst]
     if {$missing} {
-        utl::warn FLW 945 "$missing pins at the SRAMs have no diode within reach."
+        utl::warn FLW 1006 "$missing pins at the SRAMs have no diode within reach."
     }
     return $missing
 }
