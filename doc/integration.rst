@@ -85,7 +85,8 @@ cowbird_enc_shift.sdc          shift constraints
   input, and a fast clock-to-output below the slow one at every output.
 - The SPEF and the models come from the flat database that sign-off
   exports, whose names the netlist shares. The netlist leaves out the
-  layout's 174 antenna diodes. Read against the netlist in OpenSTA, with
+  layout's antenna diodes (174 in run clean-585ef88; the flow now also puts
+  about 2,200 beside the SRAMs). Read against the netlist in OpenSTA, with
   the timer's path divider left at ``/``, the SPEF annotates every driven
   net but 10 that the diodes leave partly annotated, and warns only about
   the diodes' pins (clean-585ef88).

@@ -61,6 +61,11 @@ bench tests reset_access and lanes_busy   the RTL of da269eb, before the mend of
                                                                                              accepted while all 3 lanes were busy
 run-record excerpt (scripts/              a report.json with no checks; a path that does     ``error: ... no checks or no verdict``;
 run_statuses.py)                          not exist                                          ``error: ... No such file``; exit 1 each
+antenna on the GDS (scripts/              the layouts bare and diode_m3 of                   ``STRICT ANTENNA FAIL: 6 items fail``, 401.4 on
+strict_antenna.py, ``make                 scripts/antenna_cases.py (no diode; a diode        Metal2 up, in each; diode_m1 passes; ``no deck
+check-strict-antenna-cases``)             joined only through Metal3); PDK_ROOT naming no    at ...``; ``no GDS at ...``; ``klayout exited
+                                          kit; a GDS that does not exist; a top cell that    with 1``; exit 1 each
+                                          the GDS lacks
 ========================================  =================================================  ===============================================
 
 The floorplan and constraint checks were run on the build of commit
@@ -92,3 +97,6 @@ databases (ae092dc) while runY ran. On runY's ECO database and sign-off's
 extraction the clock-tree check read 3.331 ns of core_clk insertion and
 failed on its own, with no bad input (runs/runY.rst). The bench tests
 were run on da269eb's RTL with the tests of 4d275b9.
+
+The antenna check's rows were run on commit f82b011's scripts, in its
+make target and by hand (runs/antenna.rst).

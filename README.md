@@ -8,7 +8,15 @@ Base revision's final database of run `runAA` (commit b739f70, after its post-ro
 
 ## Status
 
-**Both revisions are signed off at commit b739f70.** Run `runAA` was `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of main beside the lock folder, with HOME an empty folder and build/ a link to an empty cache folder, from 03:58 to 08:59 on 2026-12-24 (runs/runAA.rst). The clone started at 0304805 and was fast-forwarded, about two minutes in and while synthesis ran, to b739f70, which only empties signoff/pending. It built everything from synthesis to both revisions' sign-off and own checks in that one make:
+**Neither revision is signed off at this commit.** The layout of release 1.1 (commit b739f70) breaks the kit's antenna rule on one net in both revisions: lane 2's reorder buffer input B_ADDR[7] reads 275 on Metal4 against 200, counted on the GDS with the SRAM's own wire and with a diode or driver counted only from the metal that joins it. Sign-off's antenna check and the router's check_antennas do not see it. Release 1.1 must therefore not be taped out.
+
+The flow now places an antenna diode beside every SRAM input and beside every gate that an SRAM output drives, at the end of global routing and again in every post-route round where a pin has none (flow/sram_diodes.tcl, runs/antenna.rst). An own check, scripts/strict_antenna.py, runs the kit's antenna rules in that stricter form on each revision's final GDS as part of `make signoff`. It fails on two small layouts built to fail it (`make check-strict-antenna-cases`, in CI).
+
+A whole `make signoff SIGNOFF_FLAGS=--record THREADS=8` of the mended flow (run `runAB`, in a clean clone beside the lock folder, HOME empty) started again from the clock tree at 07:22 on 2026-12-26 at commit 71af338, after two earlier attempts of the same clone stopped on faults of the first diode placement (runs/antenna.rst). Its synthesis and placement stages were built at f7ceeac, whose inputs to them are the same. It had reached detailed routing when this landed, and this session ends before it can finish.
+
+### Release 1.1, run runAA
+
+Release 1.1 passed sign-off, but carries the antenna fault above. Run `runAA` was `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of main beside the lock folder, with HOME an empty folder and build/ a link to an empty cache folder, from 03:58 to 08:59 on 2026-12-24 (runs/runAA.rst). The clone started at 0304805 and was fast-forwarded, about two minutes in and while synthesis ran, to b739f70, which only empties signoff/pending. It built everything from synthesis to both revisions' sign-off and own checks in that one make:
 
 - Base revision: `SIGNOFF PASS cowbird_enc: 29 passed` (lock, DRC with the main and extra decks, LVS, equivalence, bench 16 of 16, coverage, mutants, electrical 19 of 19, slack 39 of 39 and the rest).
 - ECO revision: `SIGNOFF PASS cowbird_enc_eco: 30 passed` (frozen logic and tree, DRC with both decks, LVS, electrical 19 of 19 at 0.8 ns, slack 39 of 39 with 60 ps of hold uncertainty and the rest).
@@ -16,9 +24,9 @@ Base revision's final database of run `runAA` (commit b739f70, after its post-ro
 - Release runs, `signoff run CONFIG --release -j 6` in the same clone, the base's after its whole sign-off and the revision's while its whole sign-off ran (the command leaves out the extra decks for a block of this size): base `SIGNOFF PASS cowbird_enc: 30 passed` (record compared with runAA's figures and passed); ECO revision `SIGNOFF PASS cowbird_enc_eco: 31 passed`. It ran alongside the revision's whole sign-off, so its record check compared with runY's revision figures, which runAA's `--record` later replaced in runs/signoff.csv..
 - CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in clean clones of b739f70 (exit status 0) and of c91738a (exit status 0, 09:13 to 09:36).
 
-**Release 1.1 is commit b739f70, run `runAA`.** It carries the RTL mends of ea3c77f (doc/plan.rst, RTL freeze): a register access in the first cycle of a core reset is no longer carried out on cleared state, and ingest no longer takes beats of a new segment while no lane is free. Release 1.0 is commit 1f068f2, run `runJ` (runs/release-1.0.rst), which was not signed off. runs/signoff.csv holds runAA's recorded figures for both revisions, and runs/runAA-signoff.txt each sign-off's statuses, notes and figures.
+Release 1.1 is commit b739f70, run `runAA`. It carries the RTL mends of ea3c77f (doc/plan.rst, RTL freeze): a register access in the first cycle of a core reset is no longer carried out on cleared state, and ingest no longer takes beats of a new segment while no lane is free. Release 1.0 is commit 1f068f2, run `runJ` (runs/release-1.0.rst), which was not signed off. runs/signoff.csv holds runAA's recorded figures for both revisions, and runs/runAA-signoff.txt each sign-off's statuses, notes and figures.
 
-### Base revision
+#### Base revision
 
 Figures from run `runAA` (b739f70).
 
@@ -42,7 +50,7 @@ Figures from run `runAA` (b739f70).
 | hold buffers | under 8% of cell area | 523, 0.73%; none unnamed | scripts/hold_buffers.tcl |
 | power | (no limit) | 68.3 mW (typical, the workload test) | signoff power |
 
-### ECO revision
+#### ECO revision
 
 `make eco-revision` built runAA's revision from its base database in four rounds, each timed on sign-off's extraction of the round before (2,842, 241, 67 and 7 cells changed).
 
@@ -67,13 +75,20 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - Clock gate tree roots: since 6515500 the CTS stage puts each gate's tree root beside its gate, which took runY's 3.331 ns of insertion and 1.260 ns of skew to runAA's 2.546 ns and 0.468 ns. Since 1c962c2 the post-route ECO stage runs three rounds, the last on sign-off's extraction of the second, which took runY's last base slew miss away.
 - Own checks, each seen to fail on a bad input (runs/own-checks.rst and the records named there). The clock check reads sign-off's extraction for both revisions, and the revision's hold share counts every round's delay cells and fails on any that its pattern does not name.
 - Power grid: every Metal1 rail meets every TopMetal1 strap of its net; IR passes sign-off.
-- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built on runAA's databases of both revisions (every Liberty check passed), whose insertion tables are in doc/integration.rst.
+- Hand-off views by make (`make views`, flow/views.mk): GDS, LEF abstract, Liberty at slow, typical and fast (one session each), netlist, SPEF per corner and the SDC of both modes, with a Liberty check; built on runAA's databases of both revisions (every Liberty check passed), whose insertion tables are in doc/integration.rst. Those databases carry release 1.1's antenna fault, and the views have not been built from the mended flow.
 
 ## Open
 
-- signoff/pending is empty: nothing that sign-off judges is open at b739f70.
-- Nothing of the specification is open. The weaknesses below are the project's own list of what no check covers.
+- Release 1.1's antenna fault is mended in the flow but not yet shown mended in a final GDS: no whole `make signoff` of the mended flow has finished, so neither revision is signed off at this commit, and the strict antenna check has not run on either revision's final GDS.
+- The hand-off views and the insertion tables of doc/integration.rst are release 1.1's, and must be built again from the mended flow's signed-off databases.
+- signoff/pending is empty: sign-off judged nothing open at b739f70, and no sign-off has judged this commit's layout.
+- The weaknesses below are the project's own list of what no check covers.
+
 ## Weaknesses
+
+- The strict antenna check is the project's own run-time copy of the kit's antenna deck with three changes (runs/antenna.rst), not a sign-off deck. It lets a cumulative metal ratio up to 220 stand against the limit of 200, and fails every other item. It names each failing gate by its cell and polygon, not by its net.
+- The strict antenna check has not been run on release 1.1's GDS, in which the fault was found, since no build of that layout exists on this machine. It was seen failing only on the small layouts of scripts/antenna_cases.py.
+- The diodes at the 1,461 tied SRAM inputs protect their gates, but the tie cells stay where placement left them, up to 1,265 um from their pins, so those nets stay long.
 
 - runAA's clone was fast-forwarded from 0304805 to b739f70 about two minutes after its make started. b739f70 changes signoff/pending alone, which no flow stage reads, and sign-off read the b739f70 copy; the flow's source mirror was taken at 0304805, whose rtl/, constraints/, flow/ and design.json are those of b739f70.
 - The release runs ran in runAA's clone after its whole run, on its built databases, not in a clone of their own; the revision's release run overlapped the revision's whole sign-off.
@@ -109,13 +124,13 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 make ci
 ```
 
-This runs the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint checks, the cells-by-unit count, the check of the SDC written between stages, `signoff run --early` on the placed database and the floorplan check. `.ci/run` installs what is missing and then runs this command.
+This runs the model's tests, `signoff run signoff/cowbird_enc.toml --only lock,design,bench,coverage,mutants`, the mutant proofs, the four-state reset check, the flow through global placement with its constraint checks, the cells-by-unit count, the check of the SDC written between stages, `signoff run --early` on the placed database, the floorplan check and the antenna check's three known cases. `.ci/run` installs what is missing and then runs this command.
 
-`make signoff` rebuilds everything from the committed files to GDS, runs the post-route ECO stage (`make eco`), runs `signoff run signoff/cowbird_enc.toml` whole on its result and the own checks, and then builds the ECO revision (`make eco-revision`), signs it off with signoff/cowbird_enc_eco.toml and runs its own checks (`make eco-checks`). It fails if any of them fails. `make views` writes the hand-off views of a revision into build/views/.
+`make signoff` rebuilds everything from the committed files to GDS, runs the post-route ECO stage (`make eco`), runs `signoff run signoff/cowbird_enc.toml` whole on its result and the own checks, and then builds the ECO revision (`make eco-revision`), signs it off with signoff/cowbird_enc_eco.toml and runs its own checks (`make eco-checks`). Beside both sign-offs it runs the antenna check on each revision's GDS (`make check-strict-antenna`, `make check-eco-strict-antenna`). It fails if any of them fails. `make views` writes the hand-off views of a revision into build/views/.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with read_slang and ABC, OpenROAD, Verilator 5, Icarus Verilog, KLayout, rsync, patch, and Python 3 with pytest.
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform and the kit's KLayout rule decks, Yosys with read_slang and ABC, OpenROAD, Verilator 5, Icarus Verilog, KLayout, rsync, patch, and Python 3 with pytest and the klayout module.
 
 The level is flat, so its timing is flat timing: `signoff`'s slack checks on the whole layout are the flat timing, and no separate flat timing script exists.
 
