@@ -109,3 +109,42 @@ strict antenna check with no item at all, in 30.7 minutes.
 
 Since 71af338 the setup hook holds the routing settings alone, and the
 diodes have their hook at the end of the stage.
+
+Second attempt in run runAB (71af338)
+-------------------------------------
+
+The clone started again from the clock tree at 07:22 on 2026-12-26. The
+tree repeated the first build's (4_1_cts.odb, same checksum 0caca9a0). At
+the end of global routing:
+
+::
+
+  [INFO GRT-0015] Inserted 2 diodes.
+  [INFO GRT-0012] Found 0 antenna violations.
+  [INFO FLW-1003] 2201 SRAM antenna diodes made (1881 at SRAM inputs, 320 at gates that SRAMs drive),
+   2198 of them in openings (5005 cells shifted), the rest left to the legalizer.
+  [INFO FLW-1005] 2250 pins at the SRAMs have a diode within reach; farthest 89.6 um
+   (u_scheduler/u_table/u_macro/A_BM[10]).
+  Took 77 seconds: source .../flow/grt_diodes.tcl
+
+The global route had no overflow (40.57% of the resources used), and
+detailed routing ended with no violation in 37 minutes. On the routed
+database (6_final.odb of the base variant, before the ECO) every one of
+the 2,250 pins still had its diode within reach, the farthest 89.6 um.
+
+The strict antenna check on that routed GDS (make's
+``check-strict-antenna`` script by hand, 30.9 minutes on one thread)
+passed, with one input standing:
+
+::
+
+  Ant.b_Metal4     2
+      stands: cell cowbird_enc, gate (1129.06,1004.04;...) sum_m1_m4 201.0
+      stands: cell cowbird_enc, gate (1129.06,1002.48;...) sum_m1_m4 201.0
+  ... the same two gates at 201.0 from Metal5 to TopMetal2
+  STRICT ANTENNA PASS: no item fails, 8 stand
+
+Both gate polygons lie in one cell, the clock gate of lane 1's interleaver,
+coder 3, byte gate 0 (sg13g2_slgcp_1), one finger over the n and p
+diffusions. Which of its inputs they belong to was not traced. No SRAM pin
+appears. The first attempt's routed GDS had passed with no item.

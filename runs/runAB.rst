@@ -1,0 +1,75 @@
+Run runAB: a whole make signoff of the flow with the SRAM antenna diodes
+=======================================================================
+
+Run runAB is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean
+clone of main in /work/runAB, beside the lock folder, with HOME an empty
+folder and build/ a link to an empty cache folder. It is to show the
+antenna fault of release 1.1 mended (runs/antenna.rst) and sign off both
+revisions of the mended flow. It had not finished when the session's
+records landed.
+
+The clone was made at f7ceeac at 04:05 on 2026-12-26. ``make
+detail-place`` and ``make cts`` built synthesis to the clock tree there.
+It was then fast-forwarded three times, each time to a commit that changes
+only global routing and later stages and the checks, and ``make signoff``
+started again:
+
+=========  =======  ==========================================================
+commit     start    end
+=========  =======  ==========================================================
+f82b011    05:03    stopped at once in global routing's hook, which read a
+                    setting the flow clears at that stage
+c73fe81    05:27    stopped in the first ECO round's open-net reroute
+                    (DPL-0036 beside the fill, runs/antenna.rst)
+71af338    07:22    running when these records landed
+=========  =======  ==========================================================
+
+The third start ran the clock tree again (its settings file changed), and
+the tree repeated the first build's to the checksum. ``scripts/cell_budget.py``
+on the clone's synthesis counts 61,305 cells (7,715 flops), as for runAA.
+
+Stages of the third start
+-------------------------
+
+====================  =================
+step                  time (UTC)
+====================  =================
+clock tree            07:22 to 07:29
+global route          07:29 to 07:34
+detailed route        07:34 to 08:11
+final report, GDS     08:11 to 08:19
+base ECO, 3 rounds    08:19 to (round 3 running at 09:41)
+====================  =================
+
+Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250
+pins within reach, with no overflow, and detailed routing ended with no
+violation (runs/antenna.rst). The strict antenna check on the routed GDS
+before the ECO passed, with one clock-gate input standing at 201.0.
+
+ECO rounds of the base
+----------------------
+
+=====  ==================  ====================  ============  ==============
+round  setup before, its   after the failing-    cells         SRAM diodes
+       own view (ns)       path rule (ns)        changed       added
+=====  ==================  ====================  ============  ==============
+1      -3.705              +0.055                1,604         84
+2      -0.525              +0.065                322           26
+3      -0.688              (running)             (running)     (running)
+=====  ==================  ====================  ============  ==============
+
+The setup figures are the rounds' own views on sign-off's extraction with
+scan_en free, so they include the clock gates' scan-enable checks, which
+the flow's SDC leaves free. Each round's open-net step found three clock
+nets of the scripted trunk in pieces (clock_trunk_4_net, clock_branch_1_net,
+clock_lane_1_net) and routed them again.
+
+Not yet run
+-----------
+
+When these records landed, at about 09:55, the base's third round was
+running. Its routing, the base's final GDS, the base's sign-off and strict
+antenna check, the revision's four rounds, its sign-off, touched-instance
+list and strict antenna check, and the own checks had not run. runAA took
+five hours for all of that on the same thread count, so the run cannot give
+both verdicts before this session ends.
