@@ -38,7 +38,9 @@ clock tree            07:22 to 07:29
 global route          07:29 to 07:34
 detailed route        07:34 to 08:11
 final report, GDS     08:11 to 08:19
-base ECO, 3 rounds    08:19 to (round 3 running at 09:41)
+base ECO, 3 rounds    08:19 to 10:15
+base sign-off         10:15 to (running at 10:58)
+revision, 4 rounds    10:15 to (running at 10:58)
 ====================  =================
 
 Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250
@@ -55,7 +57,7 @@ round  setup before, its   after the failing-    cells         SRAM diodes
 =====  ==================  ====================  ============  ==============
 1      -3.705              +0.055                1,604         84
 2      -0.525              +0.065                322           26
-3      -0.688              (running)             (running)     (running)
+3      -0.688              +0.100                58            2
 =====  ==================  ====================  ============  ==============
 
 The setup figures are the rounds' own views on sign-off's extraction with
@@ -64,12 +66,32 @@ the flow's SDC leaves free. Each round's open-net step found three clock
 nets of the scripted trunk in pieces (clock_trunk_4_net, clock_branch_1_net,
 clock_lane_1_net) and routed them again.
 
+Base revision
+-------------
+
+The strict antenna check on the base's final GDS (after the three rounds)
+ran in the make beside sign-off, 10:15 to 10:57, and passed with the same
+clock-gate input standing at 201.0 as on the routed GDS:
+
+::
+
+  Ant.b_Metal4     2
+      stands: cell cowbird_enc, gate (1129.06,1004.04;...) sum_m1_m4 201.0
+      stands: cell cowbird_enc, gate (1129.06,1002.48;...) sum_m1_m4 201.0
+  ... the same two gates at 201.0 from Metal5 to TopMetal2
+  STRICT ANTENNA PASS: no item fails, 8 stand
+
+By 10:58 the base's sign-off had passed every check it had finished, all
+but the rule decks: among them slack (39 of 39), electrical (19 of 19),
+equiv, rtl, bench (16 of 16), gatesim (24 of 24), lvs (12 of 12), ir,
+routing, coverage and mutants. Its figures are written only when the run
+ends.
+
 Not yet run
 -----------
 
-When these records landed, at about 09:55, the base's third round was
-running. Its routing, the base's final GDS, the base's sign-off and strict
-antenna check, the revision's four rounds, its sign-off, touched-instance
-list and strict antenna check, and the own checks had not run. runAA took
-five hours for all of that on the same thread count, so the run cannot give
-both verdicts before this session ends.
+When these records last landed, at about 11:00, the base's rule decks, the
+revision's four rounds, its sign-off, touched-instance list and strict
+antenna check, and the own checks had not finished. runAA took about
+three more hours than this for the revision, so the run cannot give the
+revision's verdict before this session ends.

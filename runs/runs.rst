@@ -280,10 +280,11 @@ runAA                  b739f70     3      whole sign-off   +0.07     0         +
                                                                                                                    gates, three base ECO rounds: base
                                                                                                                    PASS, revision PASS; clock 2.546 ns;
                                                                                                                    release 1.1 (runAA.rst)
-runAB                  71af338     3      base ECO round   n/a       n/a       n/a     0         61,305 budget     SRAM antenna diodes: 2,201 placed at
-                                          3 (running)                                                              global route, routed clean, strict
-                                                                                                                   antenna check passes the routed GDS;
-                                                                                                                   not finished (runAB.rst, antenna.rst)
+runAB                  71af338     3      base sign-off    n/a       n/a       n/a     0         61,305 budget     SRAM antenna diodes: 2,201 placed at
+                                          (running)                                                                global route, routed clean, strict
+                                                                                                                   antenna check passes the base's final
+                                                                                                                   GDS; not finished (runAB.rst,
+                                                                                                                   antenna.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route

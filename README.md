@@ -12,7 +12,7 @@ Base revision's final database of run `runAA` (commit b739f70, after its post-ro
 
 The flow now places an antenna diode beside every SRAM input and beside every gate that an SRAM output drives, at the end of global routing and again in every post-route round where a pin has none (flow/sram_diodes.tcl, runs/antenna.rst). An own check, scripts/strict_antenna.py, runs the kit's antenna rules in that stricter form on each revision's final GDS as part of `make signoff`. It fails on two small layouts built to fail it (`make check-strict-antenna-cases`, in CI).
 
-A whole `make signoff SIGNOFF_FLAGS=--record THREADS=8` of the mended flow (run `runAB`, in a clean clone beside the lock folder, HOME empty) started again from the clock tree at 07:22 on 2026-12-26 at commit 71af338, after two earlier attempts of the same clone stopped on faults of the first diode placement (runs/antenna.rst). Its synthesis and placement stages were built at f7ceeac, whose inputs to them are the same. When this landed it was in the base's third post-route ECO round (runs/runAB.rst). Global routing had placed 2,201 diodes with every SRAM pin's within reach, detailed routing had ended clean, and the strict antenna check on that routed GDS, before the ECO, passed with one clock-gate input standing at 201.0. The base's sign-off and the whole revision had not run, and this session ends before the run can finish. The flow at this commit is that of 71af338; the commits after it change records and documents only. CI (`.ci/run`, HOME empty) passed in a clean clone of 77ba255, with the antenna check's cases (exit status 0, 21 minutes beside run runAB's routing).
+A whole `make signoff SIGNOFF_FLAGS=--record THREADS=8` of the mended flow (run `runAB`, in a clean clone beside the lock folder, HOME empty) started again from the clock tree at 07:22 on 2026-12-26 at commit 71af338, after two earlier attempts of the same clone stopped on faults of the first diode placement (runs/antenna.rst). Its synthesis and placement stages were built at f7ceeac, whose inputs to them are the same. When this landed, at about 11:00, the base's three post-route ECO rounds were done and its sign-off was running (runs/runAB.rst). Global routing had placed 2,201 diodes with every SRAM pin's within reach, and detailed routing had ended clean. The strict antenna check passed on the base's final GDS, with one clock-gate input of lane 1 standing at 201.0 against 200 (up to 220 may stand). The base's sign-off had passed every check it had finished, all but the rule decks, slack and electrical among them. The revision was in its ECO rounds, and this session ends before the run can finish. The flow at this commit is that of 71af338; the commits after it change records and documents only. CI (`.ci/run`, HOME empty) passed in a clean clone of 77ba255, with the antenna check's cases (exit status 0, 21 minutes beside run runAB's routing).
 
 ### Release 1.1, run runAA
 
@@ -79,7 +79,7 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 
 ## Open
 
-- Release 1.1's antenna fault is mended in the flow but not yet shown mended in a final GDS: no whole `make signoff` of the mended flow has finished, so neither revision is signed off at this commit, and the strict antenna check has not run on either revision's final GDS.
+- Release 1.1's antenna fault is mended in the flow, and the base's final GDS of run runAB passes the strict antenna check. No whole `make signoff` of the mended flow has finished, so neither revision is signed off at this commit, and the strict antenna check has not run on the revision's final GDS.
 - The hand-off views and the insertion tables of doc/integration.rst are release 1.1's, and must be built again from the mended flow's signed-off databases.
 - signoff/pending is empty: sign-off judged nothing open at b739f70, and no sign-off has judged this commit's layout.
 - The weaknesses below are the project's own list of what no check covers.
