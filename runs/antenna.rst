@@ -148,3 +148,35 @@ Both gate polygons lie in one cell, the clock gate of lane 1's interleaver,
 coder 3, byte gate 0 (sg13g2_slgcp_1), one finger over the n and p
 diffusions. Which of its inputs they belong to was not traced. No SRAM pin
 appears. The first attempt's routed GDS had passed with no item.
+
+Whole run runAB
+---------------
+
+The same make went on through the post-route ECO stage, both revisions and
+the strict antenna check on each final GDS (runs/runAB.rst):
+
+=======================  ===========  ====================================
+round                    diodes       SRAM pins with a diode within reach
+                         added        after the round
+=======================  ===========  ====================================
+base ECO round 1         84           2,243 of 2,250: seven new gates, on
+                                      buffers that the round put at SRAM
+                                      outputs, lay 62 to 167 um from a
+                                      diode
+base ECO round 2         26           2,250
+base ECO round 3         2            2,250
+revision rounds 1 to 4   0 each       2,250
+=======================  ===========  ====================================
+
+The strict antenna check (``make check-strict-antenna`` and ``make
+check-eco-strict-antenna``, inside ``make signoff``, four threads each):
+
+::
+
+  base, eco/6_final.gds        STRICT ANTENNA PASS: no item fails, 8 stand   (14:53 to 15:33)
+  revision, revision/6_final.gds STRICT ANTENNA PASS: no item fails, 0 stand (15:58 to 16:37)
+
+The base's eight standing items are the same two gate polygons of lane 1's
+clock gate at 201.0 as on the routed GDS. Run runAC built the same routed
+database and the same first two ECO rounds from an empty build
+(runs/runAC.rst).

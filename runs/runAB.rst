@@ -5,14 +5,18 @@ Run runAB is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean
 clone of main in /work/runAB, beside the lock folder, with HOME an empty
 folder and build/ a link to an empty cache folder. It is to show the
 antenna fault of release 1.1 mended (runs/antenna.rst) and sign off both
-revisions of the mended flow. It had not finished when the session's
-records landed.
+revisions of the mended flow. The end of the machine's session stopped
+it at about 11:51, with the base's rule decks and the revision's third ECO
+round running. Its make was started once more at 14:50 on the same build,
+in a new clone of b569d9b (below, Fourth start), and finished there. Run
+runAC (runs/runAC.rst), from an empty build, built the same databases as
+runAB through the base's second ECO round.
 
 The clone was made at f7ceeac at 04:05 on 2026-12-26. ``make
 detail-place`` and ``make cts`` built synthesis to the clock tree there.
 It was then fast-forwarded three times, each time to a commit that changes
 only global routing and later stages and the checks, and ``make signoff``
-started again:
+started again (the fourth start follows):
 
 =========  =======  ==========================================================
 commit     start    end
@@ -21,7 +25,8 @@ f82b011    05:03    stopped at once in global routing's hook, which read a
                     setting the flow clears at that stage
 c73fe81    05:27    stopped in the first ECO round's open-net reroute
                     (DPL-0036 beside the fill, runs/antenna.rst)
-71af338    07:22    running when these records landed
+71af338    07:22    stopped at about 11:51 by the end of the session
+b569d9b    14:50    see Fourth start
 =========  =======  ==========================================================
 
 The third start ran the clock tree again (its settings file changed), and
@@ -39,8 +44,8 @@ global route          07:29 to 07:34
 detailed route        07:34 to 08:11
 final report, GDS     08:11 to 08:19
 base ECO, 3 rounds    08:19 to 10:15
-base sign-off         10:15 to (running at 10:58)
-revision, 4 rounds    10:15 to (running at 10:58)
+base sign-off         10:15 to (stopped, rule decks running)
+revision, 4 rounds    10:15 to (stopped in round 3)
 ====================  =================
 
 Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250
@@ -87,11 +92,58 @@ equiv, rtl, bench (16 of 16), gatesim (24 of 24), lvs (12 of 12), ir,
 routing, coverage and mutants. Its figures are written only when the run
 ends.
 
-Not yet run
------------
+Stop at the end of the session
+------------------------------
 
-When these records last landed, at about 11:00, the base's rule decks, the
-revision's four rounds, its sign-off, touched-instance list and strict
-antenna check, and the own checks had not finished. runAA took about
-three more hours than this for the revision, so the run cannot give the
-revision's verdict before this session ends.
+The third start stopped at about 11:51, when the machine's session ended.
+The revision's first two ECO rounds had ended (3,024 and 216 cells changed,
+no SRAM diode added, every one of the 2,250 SRAM pins with a diode within
+reach), and its third was in detailed routing's pin access. The base's
+rule decks had not finished, so the base's sign-off gave no verdict.
+
+Fourth start
+------------
+
+The build folder (in /var/cache) stayed on the machine, but the clone in
+/work/runAB did not. A new clone of main at b569d9b was made in
+/work/runAB, and build/ linked to the same build folder. b569d9b changes
+records, documents and .ci/run only, against 71af338. The clone's files
+were dated 03:00 on 2026-12-26 (``touch -d``), before any of the build's
+results: the ECO stages' make rules read scripts/open_nets.py, the
+revision's scripts (eco/revision.tcl, flow/eco_*.tcl,
+flow/sram_diodes.tcl), eco/constraints.patch and constraints/*.sdc by date
+from the clone, not from the flow's content mirror, and a new clone's dates would
+have sent make back to the base's first ECO round. ``make -n`` then listed
+the base's sign-off, the revision's rounds 3 and 4 and what follows them,
+and nothing before.
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8``, HOME an empty folder,
+started at 14:50. Run runAC, started from an empty build at 12:42, ran
+beside it at the lowest scheduling priority until it was stopped at 16:15
+(runs/runAC.rst).
+
+====================  =================
+step                  time (UTC)
+====================  =================
+revision round 3      14:50 to 15:22
+revision round 4      15:22 to 15:58
+(with report, GDS)
+base sign-off         14:50 to (see below)
+base strict antenna   14:53 to 15:33
+revision sign-off     15:58 to (see below)
+revision strict       15:58 to 16:37
+antenna
+====================  =================
+
+The revision's round 3 changed 38 cells, as the third start's round 3 had
+printed, and round 4 changed 6. Neither added an SRAM diode, and after
+each every SRAM pin had a diode within reach, the farthest 89.6 um.
+
+The strict antenna check passed on both revisions' final GDS:
+
+::
+
+  base:      STRICT ANTENNA PASS: no item fails, 8 stand
+             (the clock-gate input of lane 1 at 201.0, as above)
+  revision:  STRICT ANTENNA PASS: no item fails, 0 stand
+

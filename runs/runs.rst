@@ -280,11 +280,14 @@ runAA                  b739f70     3      whole sign-off   +0.07     0         +
                                                                                                                    gates, three base ECO rounds: base
                                                                                                                    PASS, revision PASS; clock 2.546 ns;
                                                                                                                    release 1.1 (runAA.rst)
-runAB                  71af338     3      base sign-off    n/a       n/a       n/a     0         61,305 budget     SRAM antenna diodes: 2,201 placed at
-                                          (running)                                                                global route, routed clean, strict
-                                                                                                                   antenna check passes the base's final
-                                                                                                                   GDS; not finished (runAB.rst,
-                                                                                                                   antenna.rst)
+runAB                  71af338,    3      both sign-offs   n/a       n/a       n/a     0         61,305 budget     SRAM antenna diodes: 2,201 placed at
+                       b569d9b            (running)                                                                global route, routed clean; strict
+                                                                                                                   antenna check passes both revisions'
+                                                                                                                   final GDS; resumed after a stop
+                                                                                                                   (runAB.rst, antenna.rst)
+runAC                  b569d9b     3      base ECO         n/a       n/a       n/a     0         61,305 budget     empty build: same databases as runAB
+                                          round 3                                                                  through the base's second ECO round;
+                                                                                                                   stopped (runAC.rst)
 =====================  ==========  =====  ===============  ========  ========  ======  ========  ================  ==========================================
 
 Runs E3 to E6b and E8 give scripts/grt_timing.tcl's setup on global-route

@@ -4,7 +4,7 @@ Cowbird-ENC is the wavelet bit-plane image encoder of the lander camera processo
 
 ![Routed cowbird_enc, cells coloured by unit](runs/units.png)
 
-Base revision's final database of run `runAA` (commit b739f70, after its post-route ECO stage), drawn by scripts/unit_picture.py. Lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone (run runI).
+Base revision's final database of run `runAB` (the flow of b569d9b, after its post-route ECO stage), drawn by scripts/unit_picture.py. Lane 0 blue, lane 1 green, lane 2 orange, each in its strip with its coefficient bank (grey) at the west end and its reorder buffer at the east end; ingest purple in the west channel, the merger red in the east channel, scheduler, registers and resets teal in the south band beside the descriptor table, clock tree black. runs/clock-tree.png shows the clock tree alone (run runI).
 
 ## Status
 
@@ -12,7 +12,13 @@ Base revision's final database of run `runAA` (commit b739f70, after its post-ro
 
 The flow now places an antenna diode beside every SRAM input and beside every gate that an SRAM output drives, at the end of global routing and again in every post-route round where a pin has none (flow/sram_diodes.tcl, runs/antenna.rst). An own check, scripts/strict_antenna.py, runs the kit's antenna rules in that stricter form on each revision's final GDS as part of `make signoff`. It fails on two small layouts built to fail it (`make check-strict-antenna-cases`, in CI).
 
-A whole `make signoff SIGNOFF_FLAGS=--record THREADS=8` of the mended flow (run `runAB`, in a clean clone beside the lock folder, HOME empty) started again from the clock tree at 07:22 on 2026-12-26 at commit 71af338, after two earlier attempts of the same clone stopped on faults of the first diode placement (runs/antenna.rst). Its synthesis and placement stages were built at f7ceeac, whose inputs to them are the same. When this landed, at about 11:00, the base's three post-route ECO rounds were done and its sign-off was running (runs/runAB.rst). Global routing had placed 2,201 diodes with every SRAM pin's within reach, and detailed routing had ended clean. The strict antenna check passed on the base's final GDS, with one clock-gate input of lane 1 standing at 201.0 against 200 (up to 220 may stand). The base's sign-off had passed every check it had finished, all but the rule decks, slack and electrical among them. The revision was in its ECO rounds, and this session ends before the run can finish. The flow at this commit is that of 71af338; the commits after it change records and documents only. CI (`.ci/run`, HOME empty) passed in a clean clone of 77ba255, with the antenna check's cases (exit status 0, 21 minutes beside run runAB's routing).
+Run `runAB` is `make signoff SIGNOFF_FLAGS=--record THREADS=8` of the mended flow in a clone beside the lock folder, HOME empty, build/ a link to an empty cache folder (runs/runAB.rst). The end of a session stopped it once, in the revision's third ECO round, and its make was started again on the same build in a new clone of b569d9b at 14:50 on 2026-12-26. The flow of b569d9b is that of 71af338, at which routing and the ECO rounds were built; synthesis and placement were built at f7ceeac, whose inputs to them are the same. Run `runAC`, `make signoff` of b569d9b from an empty build (runs/runAC.rst), built byte-identical databases to runAB's from synthesis through the base's second ECO round, and was then stopped to leave the machine to runAB's sign-offs.
+
+In run runAB:
+
+- Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250 SRAM pins with a diode within reach, and detailed routing ended clean. The base's three ECO rounds added 84, 26 and 2 diodes; the revision's four added none.
+- The strict antenna check passed on both revisions' final GDS: the base with one clock-gate input of lane 1 standing at 201.0 against 200 (up to 220 may stand), the revision with no item at all.
+- Both sign-offs were running when this landed, at about 17:20: the base's since 14:50 and the revision's since 15:58, each in its rule decks. The extra deck of the latch-up rules (LU.c, LU.c1) had run over two hours on the base's GDS, against about 68 minutes on run E19b's layout (runs/extra-decks.rst); the cause was not traced. Neither revision of the mended flow has a sign-off verdict at this commit, and the own checks that follow the sign-offs had not run.
 
 ### Release 1.1, run runAA
 
@@ -79,9 +85,9 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 
 ## Open
 
-- Release 1.1's antenna fault is mended in the flow, and the base's final GDS of run runAB passes the strict antenna check. No whole `make signoff` of the mended flow has finished, so neither revision is signed off at this commit, and the strict antenna check has not run on the revision's final GDS.
+- Release 1.1's antenna fault is mended in the flow, and both revisions' final GDS of run runAB pass the strict antenna check. Neither revision of the mended flow has a sign-off verdict at this commit (runAB's sign-offs were running when it landed), so neither is signed off.
 - The hand-off views and the insertion tables of doc/integration.rst are release 1.1's, and must be built again from the mended flow's signed-off databases.
-- signoff/pending is empty: sign-off judged nothing open at b739f70, and no sign-off has judged this commit's layout.
+- signoff/pending is empty: sign-off judged nothing open at b739f70, and no finished sign-off has judged the mended flow's layout.
 - The weaknesses below are the project's own list of what no check covers.
 
 ## Weaknesses
@@ -89,6 +95,9 @@ The touched-instance list (eco/touched_instances.tsv) is written by `make eco-to
 - The strict antenna check is the project's own run-time copy of the kit's antenna deck with three changes (runs/antenna.rst), not a sign-off deck. It lets a cumulative metal ratio up to 220 stand against the limit of 200, and fails every other item. It names each failing gate by its cell and polygon, not by its net.
 - The strict antenna check has not been run on release 1.1's GDS, in which the fault was found, since no build of that layout exists on this machine. It was seen failing only on the small layouts of scripts/antenna_cases.py.
 - The diodes at the 1,461 tied SRAM inputs protect their gates, but the tie cells stay where placement left them, up to 1,265 um from their pins, so those nets stay long.
+
+- The post-route ECO stages' make rules read scripts/open_nets.py, the revision's scripts (eco/revision.tcl, flow/eco_*.tcl, flow/sram_diodes.tcl), eco/constraints.patch and constraints/*.sdc from the clone by date, not through the flow's content mirror, so in a new clone on an existing build make redoes the ECO rounds although nothing changed. Run runAB's fourth start set its new clone's file dates back by hand to resume (runs/runAB.rst).
+- Run runAB's layout was built in four starts of its make, in two clones, from synthesis and placement at f7ceeac to the last rounds at b569d9b. An empty build (run runAC) was seen to give the same databases only through the base's second ECO round.
 
 - runAA's clone was fast-forwarded from 0304805 to b739f70 about two minutes after its make started. b739f70 changes signoff/pending alone, which no flow stage reads, and sign-off read the b739f70 copy; the flow's source mirror was taken at 0304805, whose rtl/, constraints/, flow/ and design.json are those of b739f70.
 - The release runs ran in runAA's clone after its whole run, on its built databases, not in a clone of their own; the revision's release run overlapped the revision's whole sign-off.
@@ -151,4 +160,4 @@ The level is flat, so its timing is flat timing: `signoff`'s slack checks on the
 | doc/ | plan, interface, design review, integration notes |
 | runs/ | run table, run records, pictures, report excerpts, and signoff.csv (figures of run `runAA`, both revisions, written by `signoff run --record`) |
 
-`make place` runs the flow through global placement, `make detail-place` through detailed placement, `make cts`, `make global-route`, `make route` and `make final` through the later stages, `make eco` through the post-route ECO stage, `make bench` the function checks, and `make cases` regenerates the vectors. Build results go to build/, which may be a link to a cache folder. The flow reads a copy of its sources that rsync updates by content, so a stage is redone only when the content of its inputs changes.
+`make place` runs the flow through global placement, `make detail-place` through detailed placement, `make cts`, `make global-route`, `make route` and `make final` through the later stages, `make eco` through the post-route ECO stage, `make bench` the function checks, and `make cases` regenerates the vectors. Build results go to build/, which may be a link to a cache folder. The flow reads a copy of its sources that rsync updates by content, so a stage through the final GDS is redone only when the content of its inputs changes; the post-route ECO stages also read some files of the clone by date (Weaknesses).
