@@ -147,3 +147,45 @@ The strict antenna check passed on both revisions' final GDS:
              (the clock-gate input of lane 1 at 201.0, as above)
   revision:  STRICT ANTENNA PASS: no item fails, 0 stand
 
+Base revision
+-------------
+
+The base's sign-off (``signoff run signoff/cowbird_enc.toml -j 8
+--record``) ran from 14:50 to 17:31:
+
+::
+
+  SIGNOFF PASS cowbird_enc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its rule decks took 8,424 s. The longest, the extra deck of the latch-up
+rules LU.c and LU.c1, ran from 15:05 to about 17:30, against about 68
+minutes on run E19b's layout (runs/extra-decks.rst). It shared the machine
+with the revision's rounds and with run runAC until 16:15; the cause of the
+longer time was not traced.
+
+=================================  ==========================================
+figure                             base revision
+=================================  ==========================================
+setup, func, slow                  +0.127 ns (core reset stage to lane 0's
+                                   reorder buffer A_DIN[29])
+setup, func, typical and fast      +1.846 ns, +2.534 ns
+setup, shift, slow                 +2.232 ns
+hold, fast, typical, slow          +0.053 ns, +0.090 ns, +0.119 ns
+worst slew, slow                   1.117 ns (limit 1.2)
+IR drop                            0.143%
+power (typical, workload)          68.3 mW
+placed cells, wire length          75,506; 5.47 m
+=================================  ==========================================
+
+The base's own checks were run by hand in the run's clone at 17:35
+(``make -k own-checks THREADS=8``, exit status 0), while the revision
+signed off, and all passed: core_clk insertion 2.568 ns and skew over
+both clocks 0.522 ns on sign-off's extraction, 524 hold buffers (0.73%),
+floorplan (53.86%, 1.4000:1, 231 ports on their sides, 8 chains of 964 to
+965 flops), feed points, scan shift (4,825 shifts), the four-state reset
+check, the SDC written between stages, both mutant proofs and the cell
+count (61,305). ``make signoff`` runs the same own checks again once both
+sign-offs end.
+
+runs/runAB-signoff.txt holds the base's statuses, notes and figures
+(scripts/run_statuses.py) and the own checks' lines.

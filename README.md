@@ -8,7 +8,7 @@ Base revision's final database of run `runAB` (the flow of b569d9b, after its po
 
 ## Status
 
-**Neither revision is signed off at this commit.** The layout of release 1.1 (commit b739f70) breaks the kit's antenna rule on one net in both revisions: lane 2's reorder buffer input B_ADDR[7] reads 275 on Metal4 against 200, counted on the GDS with the SRAM's own wire and with a diode or driver counted only from the metal that joins it. Sign-off's antenna check and the router's check_antennas do not see it. Release 1.1 must therefore not be taped out.
+**The base revision of the mended flow is signed off: run runAB, `SIGNOFF PASS cowbird_enc: 29 passed`. The ECO revision is not signed off at this commit: its sign-off was still running when this landed.** The layout of release 1.1 (commit b739f70) breaks the kit's antenna rule on one net in both revisions: lane 2's reorder buffer input B_ADDR[7] reads 275 on Metal4 against 200, counted on the GDS with the SRAM's own wire and with a diode or driver counted only from the metal that joins it. Sign-off's antenna check and the router's check_antennas do not see it. Release 1.1 must therefore not be taped out.
 
 The flow now places an antenna diode beside every SRAM input and beside every gate that an SRAM output drives, at the end of global routing and again in every post-route round where a pin has none (flow/sram_diodes.tcl, runs/antenna.rst). An own check, scripts/strict_antenna.py, runs the kit's antenna rules in that stricter form on each revision's final GDS as part of `make signoff`. It fails on two small layouts built to fail it (`make check-strict-antenna-cases`, in CI).
 
@@ -18,60 +18,41 @@ In run runAB:
 
 - Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250 SRAM pins with a diode within reach, and detailed routing ended clean. The base's three ECO rounds added 84, 26 and 2 diodes; the revision's four added none.
 - The strict antenna check passed on both revisions' final GDS: the base with one clock-gate input of lane 1 standing at 201.0 against 200 (up to 220 may stand), the revision with no item at all.
-- Both sign-offs were running when this landed, at about 17:20: the base's since 14:50 and the revision's since 15:58, each in its rule decks. The extra deck of the latch-up rules (LU.c, LU.c1) had run over two hours on the base's GDS, against about 68 minutes on run E19b's layout (runs/extra-decks.rst); the cause was not traced. Neither revision of the mended flow has a sign-off verdict at this commit, and the own checks that follow the sign-offs had not run.
+- Base revision: `SIGNOFF PASS cowbird_enc: 29 passed` (14:50 to 17:31; lock, DRC with the main and extra decks, LVS, equivalence, bench 16 of 16, coverage, mutants, electrical 19 of 19, slack 39 of 39, antenna and the rest). Its rule decks took 8,424 s: the extra deck of the latch-up rules (LU.c, LU.c1) ran about 2 h 20 min, against about 68 minutes on run E19b's layout (runs/extra-decks.rst); the cause was not traced. The base's own checks, run by hand in the run's clone at 17:35 (`make -k own-checks`, exit status 0) while the revision signed off, all pass: clock tree, hold buffers, floorplan on the routed database, feed points, scan shift, four-state reset, written SDC, mutant proofs and cell count.
+- ECO revision: its sign-off started at 15:58 and had passed every check but the rule decks when this landed (frozen 6 of 6, slack 39 of 39, electrical 19 of 19, equiv, rtl, lvs, ir, bench and the rest); the rule decks were still running. Its own checks (targets, touched instances, clock tree) run after its sign-off and had not run.
 
-### Release 1.1, run runAA
+### Base revision, run runAB
 
-Release 1.1 passed sign-off, but carries the antenna fault above. Run `runAA` was `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean clone of main beside the lock folder, with HOME an empty folder and build/ a link to an empty cache folder, from 03:58 to 08:59 on 2026-12-24 (runs/runAA.rst). The clone started at 0304805 and was fast-forwarded, about two minutes in and while synthesis ran, to b739f70, which only empties signoff/pending. It built everything from synthesis to both revisions' sign-off and own checks in that one make:
-
-- Base revision: `SIGNOFF PASS cowbird_enc: 29 passed` (lock, DRC with the main and extra decks, LVS, equivalence, bench 16 of 16, coverage, mutants, electrical 19 of 19, slack 39 of 39 and the rest).
-- ECO revision: `SIGNOFF PASS cowbird_enc_eco: 30 passed` (frozen logic and tree, DRC with both decks, LVS, electrical 19 of 19 at 0.8 ns, slack 39 of 39 with 60 ps of hold uncertainty and the rest).
-- Own checks: all pass but one. The base's clock check, hold buffers, floorplan on the routed database, feed points, scan shift, four-state reset, written SDC, mutant proofs and cell count pass, as do the revision's targets and clock check. The revision's touched-instance check failed, as it must after a new base: runAA's list differed from the one committed before it (runY's), and the committed list is now runAA's. So `make signoff` exited 1 on that check alone.
-- Release runs, `signoff run CONFIG --release -j 6` in the same clone, the base's after its whole sign-off and the revision's while its whole sign-off ran (the command leaves out the extra decks for a block of this size): base `SIGNOFF PASS cowbird_enc: 30 passed` (record compared with runAA's figures and passed); ECO revision `SIGNOFF PASS cowbird_enc_eco: 31 passed`. It ran alongside the revision's whole sign-off, so its record check compared with runY's revision figures, which runAA's `--record` later replaced in runs/signoff.csv..
-- CI (`.ci/run`, which installs pytest and runs `make ci THREADS=8`, HOME empty) passed in clean clones of b739f70 (exit status 0) and of c91738a (exit status 0, 09:13 to 09:36).
-
-Release 1.1 is commit b739f70, run `runAA`. It carries the RTL mends of ea3c77f (doc/plan.rst, RTL freeze): a register access in the first cycle of a core reset is no longer carried out on cleared state, and ingest no longer takes beats of a new segment while no lane is free. Release 1.0 is commit 1f068f2, run `runJ` (runs/release-1.0.rst), which was not signed off. runs/signoff.csv holds runAA's recorded figures for both revisions, and runs/runAA-signoff.txt each sign-off's statuses, notes and figures.
-
-#### Base revision
-
-Figures from run `runAA` (b739f70).
+Figures from run `runAB` (flow of b569d9b), on its base revision's final database after the three post-route ECO rounds (1,604, 322 and 58 cells changed).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 120 MHz (8.333 ns) at slow | func setup +0.066 ns at slow; +1.849 ns at typical, +2.527 ns at fast; shift +2.198 ns | signoff slack |
-| hold | 40 ps uncertainty | +0.052 ns at fast, +0.076 ns at typical, +0.097 ns at slow | signoff slack |
-| max transition, load, fanout | 1.2 ns; cells' and SRAMs' own limits | passes (19 of 19); worst slew 1.099 ns at slow | signoff electrical |
+| core_clk | 120 MHz (8.333 ns) at slow | func setup +0.127 ns at slow; +1.846 ns at typical, +2.534 ns at fast; shift +2.232 ns | signoff slack |
+| hold | 40 ps uncertainty | +0.053 ns at fast, +0.090 ns at typical, +0.119 ns at slow | signoff slack |
+| max transition, load, fanout | 1.2 ns; cells' and SRAMs' own limits | passes (19 of 19); worst slew 1.117 ns at slow | signoff electrical |
 | clock-pin slew | 150 ps at typical | passes (16 of 16 clock items; 86 ps) | signoff clocks |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.546 ns, cfg_clk 2.390 ns, skew over both clocks' 7,725 sinks 0.468 ns, on sign-off's extraction | scripts/clock_tree.tcl |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.568 ns, cfg_clk 2.385 ns, skew over both clocks' 7,725 sinks 0.522 ns, on sign-off's extraction | scripts/clock_tree.tcl |
 | equivalence | netlist equal to the RTL | equiv (6 of 6) and rtl (6 of 6) pass | signoff |
 | parasitics, routing, antenna | every net whole, no violation | pass | signoff |
+| antenna on the GDS, SRAMs' own wire counted | 200, up to 220 may stand | passes; one clock-gate input at 201.0 stands | scripts/strict_antenna.py |
 | LVS | layout equal to the netlist | passes (12 of 12) | signoff lvs |
-| IR drop | 3% per rail | passes (worst 0.144%) | signoff ir |
-| DRC | clean | main and extra decks pass (3 of 3, 74 minutes); density not checked | signoff drc |
+| IR drop | 3% per rail | passes (worst 0.143%) | signoff ir |
+| DRC | clean | main and extra decks pass (3 of 3, 140 minutes); density not checked | signoff drc |
 | throughput | segment_cycles x lanes at most 13,000 | 4,284.17 x 3 = 12,852.5 | signoff bench |
 | size | about 31,500 instances (specification's estimate) | 61,298 cells at synthesis with three lanes (sign-off's count); doc/plan.rst, Size, derives the count by unit | signoff size; scripts/cell_budget.py |
 | outline | die at most 3,296,000 um2 | 3,295,750 um2 | signoff goals |
 | starting utilization | 53% | 53.86% at placed sizes on the routed database | scripts/check_floorplan.tcl |
-| aspect, pin sides, halos, chains | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 ports, none off its side; 8 chains of 964 to 965 flops, all 7,715 scan flops stitched | scripts/check_floorplan.tcl, scripts/scan_shift.sh |
-| hold buffers | under 8% of cell area | 523, 0.73%; none unnamed | scripts/hold_buffers.tcl |
+| aspect, pin sides, halos, chains | 1.4:1; clocks SW, coefficients W, output E, AXI4-Lite S | 1.4000:1; 231 ports, none off its side; 8 chains of 964 to 965 flops, all 7,715 scan flops stitched; 4,825 shifts | scripts/check_floorplan.tcl, scripts/scan_shift.sh |
+| hold buffers | under 8% of cell area | 524, 0.73%; none unnamed | scripts/hold_buffers.tcl |
 | power | (no limit) | 68.3 mW (typical, the workload test) | signoff power |
 
-#### ECO revision
+### ECO revision, run runAB
 
-`make eco-revision` built runAA's revision from its base database in four rounds, each timed on sign-off's extraction of the round before (2,842, 241, 67 and 7 cells changed).
+`make eco-revision` built runAB's revision from its base database in four rounds, each timed on sign-off's extraction of the round before (3,024, 216, 38 and 6 cells changed); no round added an SRAM diode. Its sign-off had not ended when this landed (Status), so its figures are not given here.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| hold | 60 ps uncertainty | +0.033 ns at fast, +0.056 ns at typical, +0.077 ns at slow | signoff slack |
-| setup at slow, both modes | zero or better | func +0.081 ns, shift +2.338 ns | signoff slack |
-| max transition | 0.8 ns | passes (19 of 19); worst 0.761 ns at slow | signoff electrical |
-| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.563 ns, skew over both clocks 0.484 ns, on sign-off's extraction | `make check-eco-clock-tree` |
-| instances added or moved | at most 4% of the base's | 783 added and 670 moved, 1.99% of the base's instances | make eco-checks |
-| hold buffers | under 8% of cell area | 536, 0.74%; every round's 533 delay cells named | make eco-checks |
-| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass (6 of 6 each) | signoff |
-| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main and extra decks, 3 of 3, 70 minutes), routing and ir (0.184%) pass | signoff |
+### Release 1.1, run runAA
 
-The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases. runAA's check failed against the list committed before it (runY's), and the committed list is now runAA's: a run of b739f70's flow writes it again.
+Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signoff SIGNOFF_FLAGS=--record THREADS=8` from an empty build on 2026-12-24. Both its revisions passed sign-off (`SIGNOFF PASS cowbird_enc: 29 passed`, `SIGNOFF PASS cowbird_enc_eco: 30 passed`; release runs 30 and 31 passed), but its layout carries the antenna fault above, which sign-off does not see. It carries the RTL mends of ea3c77f (doc/plan.rst, RTL freeze): a register access in the first cycle of a core reset is no longer carried out on cleared state, and ingest no longer takes beats of a new segment while no lane is free. Release 1.0 is commit 1f068f2, run `runJ` (runs/release-1.0.rst), which was not signed off. runs/runAA.rst and runs/runAA-signoff.txt hold release 1.1's figures. CI (`.ci/run`, HOME empty) passed in clean clones of b739f70 and of c91738a.
 
 ## Closed
 
