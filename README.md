@@ -66,9 +66,9 @@ Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signo
 
 ## Open
 
-- Release 1.1's antenna fault is mended in the flow, and both revisions' final GDS of run runAB pass the strict antenna check. Neither revision of the mended flow has a sign-off verdict at this commit (runAB's sign-offs were running when it landed), so neither is signed off.
+- Release 1.1's antenna fault is mended in the flow, and both revisions' final GDS of run runAB pass the strict antenna check. The base revision of the mended flow is signed off (runAB). The ECO revision's sign-off had not ended when this landed, so the ECO revision is not signed off at this commit, and its own checks have not run.
 - The hand-off views and the insertion tables of doc/integration.rst are release 1.1's, and must be built again from the mended flow's signed-off databases.
-- signoff/pending is empty: sign-off judged nothing open at b739f70, and no finished sign-off has judged the mended flow's layout.
+- signoff/pending is empty: sign-off judged nothing open in runAB's base revision.
 - The weaknesses below are the project's own list of what no check covers.
 
 ## Weaknesses
