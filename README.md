@@ -82,13 +82,13 @@ Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signo
 
 - runAA's clone was fast-forwarded from 0304805 to b739f70 about two minutes after its make started. b739f70 changes signoff/pending alone, which no flow stage reads, and sign-off read the b739f70 copy; the flow's source mirror was taken at 0304805, whose rtl/, constraints/, flow/ and design.json are those of b739f70.
 - The release runs ran in runAA's clone after its whole run, on its built databases, not in a clone of their own; the revision's release run overlapped the revision's whole sign-off.
-- The views were built by `make views` in runAA's clone while the revision signed off, not by `make signoff`.
+- The views (release 1.1's) were built by `make views` in runAA's clone while the revision signed off, not by `make signoff`.
 - The clock check passed on the CTS stage's placement estimate in runY (2.529 ns) and read 3.182 ns once routed: the estimate takes clock nets as Metal4, and a long gate output routed lower reads far slower. No check before routing catches a gate far from its tree root; the CTS stage now moves the roots instead.
 - The test lanes_busy judges from the ports when a lane frees: a segment counts as holding its lane until 600 cycles before the header of its last packet leaves, a margin taken from the flush, the reorder buffer and one packet of each other lane. A beat taken less than about 600 cycles too early would not be caught.
 - The test reset_access accepts SLVERR for a read at any offset around the start of a core reset, because the documents give no edge before the reset after which a read must be answered OKAY. CONTROL and IRQ_STATUS writes are not swept, since done or refused they leave the same state and both responses fit.
 - The register read latency in the interface (ten core_clk cycles) was derived from the RTL's pipeline, not measured by a test.
-- The revision's hold margin at fast is 0.033 ns with the 60 ps uncertainty, and its late-derated core_clk insertion is 2.691 ns (the 2.7 ns limit applies to the figure without derate, 2.563 ns).
-- The base's setup margin at slow is 0.066 ns, on lane 1's interleaver (force_valid to coder_select[34]).
+- The revision's core_clk insertion in run runAB is 2.566 ns on sign-off's extraction, 2.695 ns late-derated (the 2.7 ns limit applies to the figure without derate); skew over both clocks 0.516 ns (`make check-eco-clock-tree`, by hand in the run's clone while the revision's rule decks ran).
+- The base's setup margin at slow is 0.127 ns in run runAB, from the core reset's last synchronizer stage to lane 0's reorder buffer A_DIN[29]; its hold margin at fast is 0.053 ns, and its late-derated core_clk insertion 2.696 ns (the 2.7 ns limit applies to the figure without derate, 2.568 ns).
 - Trials E24 to E28 ran on copies of databases of other runs, with their ORFS steps by make on copied builds or by hand, and with parasitics, timing and electrical only; their figures are not those of a whole run. runQ was cut off by the machine's shutdown and its reports were lost.
 - The ECO stages read sign-off's SPEF again onto nets that a buffer has split since (about 1,000 STA-1651 and STA-1655 warnings a round); the driver's part then carries the old route's whole wire, which errs towards slow.
 - The useful-skew step measures clock arrival with the timer's pin property, which reads about 0.23 ns above sign-off's report for the same pin; the ceiling is taken in the same measure.
