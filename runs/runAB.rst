@@ -189,3 +189,37 @@ sign-offs end.
 
 runs/runAB-signoff.txt holds the base's statuses, notes and figures
 (scripts/run_statuses.py) and the own checks' lines.
+
+ECO revision
+------------
+
+The revision's sign-off (``signoff run signoff/cowbird_enc_eco.toml -j 8
+--record``) ran from 15:58 to about 18:15:
+
+::
+
+  SIGNOFF PASS cowbird_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=================================  ==========================================
+figure                             ECO revision
+=================================  ==========================================
+setup, slow, func and shift        +0.079 ns, +2.210 ns
+hold (60 ps), fast, typ, slow      +0.031 ns, +0.070 ns, +0.098 ns
+worst slew, slow                   0.762 ns (limit 0.8)
+IR drop, power                     0.183%, 68.4 mW
+rule decks                         3 of 3, 7,745 s
+added and moved                    799 and 758, 2.06% (limit 4%)
+hold buffers                       535, 0.74%
+clock check                        core_clk 2.566 ns, skew 0.516 ns
+=================================  ==========================================
+
+After it, ``make eco-checks`` passed the targets and clock checks and
+failed the touched-instance check, as it must after a new base: the list
+it wrote differs from the one committed before it (runAA's). The list
+committed since is runAB's (2,223 instances; ``make eco-touched``'s
+script, run by hand on the same two databases, wrote the same file). The
+make then ran the base's own checks again, and all passed. ``make
+signoff`` exited 2, on the touched-instance check alone.
+
+runs/signoff.csv holds the figures that ``--record`` wrote for both
+revisions.

@@ -280,11 +280,11 @@ runAA                  b739f70     3      whole sign-off   +0.07     0         +
                                                                                                                    gates, three base ECO rounds: base
                                                                                                                    PASS, revision PASS; clock 2.546 ns;
                                                                                                                    release 1.1 (runAA.rst)
-runAB                  71af338,    3      both sign-offs   n/a       n/a       n/a     0         61,305 budget     SRAM antenna diodes: 2,201 placed at
-                       b569d9b            (running)                                                                global route, routed clean; strict
-                                                                                                                   antenna check passes both revisions'
-                                                                                                                   final GDS; resumed after a stop
-                                                                                                                   (runAB.rst, antenna.rst)
+runAB                  71af338,    3      whole sign-off   +0.13     0         +0.05   0         61,298 synth      SRAM antenna diodes: 2,201 placed at
+                       b569d9b                                                                                     global route, routed clean; base PASS,
+                                                                                                                   revision PASS; strict antenna check
+                                                                                                                   passes both final GDS; resumed after a
+                                                                                                                   stop (runAB.rst, antenna.rst)
 runAC                  b569d9b     3      base ECO         n/a       n/a       n/a     0         61,305 budget     empty build: same databases as runAB
                                           round 3                                                                  through the base's second ECO round;
                                                                                                                    stopped (runAC.rst)

@@ -8,7 +8,7 @@ Base revision's final database of run `runAB` (the flow of b569d9b, after its po
 
 ## Status
 
-**The base revision of the mended flow is signed off: run runAB, `SIGNOFF PASS cowbird_enc: 29 passed`. The ECO revision is not signed off at this commit: its sign-off was still running when this landed.** The layout of release 1.1 (commit b739f70) breaks the kit's antenna rule on one net in both revisions: lane 2's reorder buffer input B_ADDR[7] reads 275 on Metal4 against 200, counted on the GDS with the SRAM's own wire and with a diode or driver counted only from the metal that joins it. Sign-off's antenna check and the router's check_antennas do not see it. Release 1.1 must therefore not be taped out.
+**Both revisions of the mended flow are signed off in run runAB: `SIGNOFF PASS cowbird_enc: 29 passed` and `SIGNOFF PASS cowbird_enc_eco: 30 passed`, and the strict antenna check passes on both final GDS.** The layout of release 1.1 (commit b739f70) breaks the kit's antenna rule on one net in both revisions: lane 2's reorder buffer input B_ADDR[7] reads 275 on Metal4 against 200, counted on the GDS with the SRAM's own wire and with a diode or driver counted only from the metal that joins it. Sign-off's antenna check and the router's check_antennas do not see it. Release 1.1 must therefore not be taped out.
 
 The flow now places an antenna diode beside every SRAM input and beside every gate that an SRAM output drives, at the end of global routing and again in every post-route round where a pin has none (flow/sram_diodes.tcl, runs/antenna.rst). An own check, scripts/strict_antenna.py, runs the kit's antenna rules in that stricter form on each revision's final GDS as part of `make signoff`. It fails on two small layouts built to fail it (`make check-strict-antenna-cases`, in CI).
 
@@ -19,7 +19,7 @@ In run runAB:
 - Global routing placed 2,201 diodes at the SRAMs, every one of the 2,250 SRAM pins with a diode within reach, and detailed routing ended clean. The base's three ECO rounds added 84, 26 and 2 diodes; the revision's four added none.
 - The strict antenna check passed on both revisions' final GDS: the base with one clock-gate input of lane 1 standing at 201.0 against 200 (up to 220 may stand), the revision with no item at all.
 - Base revision: `SIGNOFF PASS cowbird_enc: 29 passed` (14:50 to 17:31; lock, DRC with the main and extra decks, LVS, equivalence, bench 16 of 16, coverage, mutants, electrical 19 of 19, slack 39 of 39, antenna and the rest). Its rule decks took 8,424 s: the extra deck of the latch-up rules (LU.c, LU.c1) ran about 2 h 20 min, against about 68 minutes on run E19b's layout (runs/extra-decks.rst); the cause was not traced. The base's own checks, run by hand in the run's clone at 17:35 (`make -k own-checks`, exit status 0) while the revision signed off, all pass: clock tree, hold buffers, floorplan on the routed database, feed points, scan shift, four-state reset, written SDC, mutant proofs and cell count.
-- ECO revision: its sign-off started at 15:58 and had passed every check but the rule decks when this landed (frozen 6 of 6, slack 39 of 39, electrical 19 of 19, equiv, rtl, lvs, ir, bench and the rest); the rule decks were still running. Its own checks (targets, touched instances, clock tree) run after its sign-off and had not run.
+- ECO revision: `SIGNOFF PASS cowbird_enc_eco: 30 passed` (15:58 to about 18:15; frozen logic and tree 6 of 6, DRC with both decks in 7,745 s, LVS, electrical 19 of 19 at 0.8 ns, slack 39 of 39 with 60 ps of hold uncertainty and the rest). Its targets check and clock check pass. Its touched-instance check failed, as it must after a new base: runAB's list differs from the one committed before it (runAA's), and the committed list is now runAB's. The make's own checks of the base then passed again. So `make signoff` exited 2, on that check alone.
 
 ### Base revision, run runAB
 
@@ -48,7 +48,21 @@ Figures from run `runAB` (flow of b569d9b), on its base revision's final databas
 
 ### ECO revision, run runAB
 
-`make eco-revision` built runAB's revision from its base database in four rounds, each timed on sign-off's extraction of the round before (3,024, 216, 38 and 6 cells changed); no round added an SRAM diode. Its sign-off had not ended when this landed (Status), so its figures are not given here.
+`make eco-revision` built runAB's revision from its base database in four rounds, each timed on sign-off's extraction of the round before (3,024, 216, 38 and 6 cells changed); no round added an SRAM diode.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| hold | 60 ps uncertainty | +0.031 ns at fast, +0.070 ns at typical, +0.098 ns at slow | signoff slack |
+| setup at slow, both modes | zero or better | func +0.079 ns, shift +2.210 ns | signoff slack |
+| max transition | 0.8 ns | passes (19 of 19); worst 0.762 ns at slow | signoff electrical |
+| insertion delay, skew | at most 2.7 ns and 0.6 ns at slow | core_clk 2.566 ns, cfg_clk 2.384 ns, skew over both clocks 0.516 ns, on sign-off's extraction | `make check-eco-clock-tree` |
+| instances added or moved | at most 4% of the base's | 799 added and 758 moved, 2.06% of the base's instances | make eco-checks |
+| hold buffers | under 8% of cell area | 535, 0.74%; every round's 533 delay cells named | make eco-checks |
+| equivalence, frozen logic and tree | sign-off equiv, rtl, frozen | pass (6 of 6 each) | signoff |
+| antenna on the GDS, SRAMs' own wire counted | 200, up to 220 may stand | passes, no item | scripts/strict_antenna.py |
+| LVS, DRC, routing, IR drop | as the base | lvs (12 of 12), drc (main and extra decks, 3 of 3, 129 minutes), routing and ir (0.183%) pass | signoff |
+
+The touched-instance list (eco/touched_instances.tsv) is written by `make eco-touched` from the base and revision databases; the committed list is runAB's (2,223 instances).
 
 ### Release 1.1, run runAA
 
@@ -56,6 +70,7 @@ Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signo
 
 ## Closed
 
+- Release 1.1's antenna fault: the flow places a diode at every SRAM input and every gate that an SRAM drives, and both revisions of run runAB pass sign-off and the strict antenna check on their final GDS (runs/runAB.rst, runs/antenna.rst).
 - Specification (doc/plan.rst), interface (doc/interface.rst) and integration notes (doc/integration.rst). Four design reviews (doc/design_review.rst); the fourth, of the pair split and the two-cycle pad, by a reading from the requirements and the specification alone, settled eleven findings and sixteen cases with model tests and bench vectors. The interface gives a limit at the ports for resets of both domains, the registers' unnamed bits, strobes and read latency, and the timing of the abort words.
 - Reference model with decoder, and generated vectors. RTL of every unit at full size, frozen at 8c110cf and changed since five times, each listed with its reason in doc/plan.rst, RTL freeze. In runAA's sign-off bench (16 of 16, with the tests reset_access and lanes_busy), coverage, mutants (2 of 2, two survivors that change no output, as proofs/mutant_proof.py proves with `make mutant-proofs`), gatesim (24 of 24), equiv and rtl pass.
 - The two RTL faults of ea3c77f: each new bench test fails on the RTL before the mend (da269eb) and passes after it (runs/own-checks.rst). Both revisions were laid out again from the mended RTL by runAA and signed off; the flow's ECO scripts are generic, and no script or patch was written for an earlier layout alone, so none is left outside the build.
@@ -66,9 +81,8 @@ Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signo
 
 ## Open
 
-- Release 1.1's antenna fault is mended in the flow, and both revisions' final GDS of run runAB pass the strict antenna check. The base revision of the mended flow is signed off (runAB). The ECO revision's sign-off had not ended when this landed, so the ECO revision is not signed off at this commit, and its own checks have not run.
 - The hand-off views and the insertion tables of doc/integration.rst are release 1.1's, and must be built again from the mended flow's signed-off databases.
-- signoff/pending is empty: sign-off judged nothing open in runAB's base revision.
+- signoff/pending is empty: sign-off judged nothing open in either revision of run runAB.
 - The weaknesses below are the project's own list of what no check covers.
 
 ## Weaknesses
@@ -87,7 +101,7 @@ Release 1.1 is commit b739f70, run `runAA` (runs/runAA.rst), a whole `make signo
 - The test lanes_busy judges from the ports when a lane frees: a segment counts as holding its lane until 600 cycles before the header of its last packet leaves, a margin taken from the flush, the reorder buffer and one packet of each other lane. A beat taken less than about 600 cycles too early would not be caught.
 - The test reset_access accepts SLVERR for a read at any offset around the start of a core reset, because the documents give no edge before the reset after which a read must be answered OKAY. CONTROL and IRQ_STATUS writes are not swept, since done or refused they leave the same state and both responses fit.
 - The register read latency in the interface (ten core_clk cycles) was derived from the RTL's pipeline, not measured by a test.
-- The revision's core_clk insertion in run runAB is 2.566 ns on sign-off's extraction, 2.695 ns late-derated (the 2.7 ns limit applies to the figure without derate); skew over both clocks 0.516 ns (`make check-eco-clock-tree`, by hand in the run's clone while the revision's rule decks ran).
+- The revision's hold margin at fast is 0.031 ns with the 60 ps uncertainty in run runAB, and its core_clk insertion 2.566 ns on sign-off's extraction, 2.695 ns late-derated (the 2.7 ns limit applies to the figure without derate).
 - The base's setup margin at slow is 0.127 ns in run runAB, from the core reset's last synchronizer stage to lane 0's reorder buffer A_DIN[29]; its hold margin at fast is 0.053 ns, and its late-derated core_clk insertion 2.696 ns (the 2.7 ns limit applies to the figure without derate, 2.568 ns).
 - Trials E24 to E28 ran on copies of databases of other runs, with their ORFS steps by make on copied builds or by hand, and with parasitics, timing and electrical only; their figures are not those of a whole run. runQ was cut off by the machine's shutdown and its reports were lost.
 - The ECO stages read sign-off's SPEF again onto nets that a buffer has split since (about 1,000 STA-1651 and STA-1655 warnings a round); the driver's part then carries the old route's whole wire, which errs towards slow.
@@ -139,6 +153,6 @@ The level is flat, so its timing is flat timing: `signoff`'s slack checks on the
 | scripts/ | own checks and generators |
 | signoff/ | sign-off configurations of both revisions, locked limits, feed points (generated by scripts/power_sources.py) and open items |
 | doc/ | plan, interface, design review, integration notes |
-| runs/ | run table, run records, pictures, report excerpts, and signoff.csv (figures of run `runAA`, both revisions, written by `signoff run --record`) |
+| runs/ | run table, run records, pictures, report excerpts, and signoff.csv (figures of run `runAB`, both revisions, written by `signoff run --record`) |
 
 `make place` runs the flow through global placement, `make detail-place` through detailed placement, `make cts`, `make global-route`, `make route` and `make final` through the later stages, `make eco` through the post-route ECO stage, `make bench` the function checks, and `make cases` regenerates the vectors. Build results go to build/, which may be a link to a cache folder. The flow reads a copy of its sources that rsync updates by content, so a stage through the final GDS is redone only when the content of its inputs changes; the post-route ECO stages also read some files of the clone by date (Weaknesses).
